@@ -45,7 +45,6 @@ puts "Clock roots: [join $root_nets {, }]"
 
 # Build a tree on each root. IHP's fanout limit of 8 holds in the tree too. The tree
 # builder spaces its own buffers: held to 160 um apart, the trees took 1 to 2 ns more.
-# Some skew may go to the SRAM read paths, whose registers want a later edge.
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $root_nets \
   -sink_clustering_size $cts_cluster_size \

@@ -5,10 +5,12 @@ set clock_root_pattern {^u_clocks\.u_root_mux_\w+\.u_cell$}
 set clock_root_pin X
 set stagger_pattern {^u_clocks\.(u_step\d|u_stagger_gate|u_shift_mux_g\d)\.}
 
-# Tree
+# Tree. Each group's tree is held to 0.15 ns and spends no skew on timing: with 0.4
+# ns and 0.2 ns of useful skew, the SRAM clock pins came 0.27 ns before their flops
+# and the routed skew over clk was 0.521 ns.
 set cts_cluster_size 8
-set cts_max_skew 0.4
-set cts_useful_skew 0.2
+set cts_max_skew 0.15
+set cts_useful_skew 0.0
 
 # Repair behind the tree
 set cts_setup_margin 0.05
