@@ -492,8 +492,10 @@ module peq_tb;
     ahb_locked = 1'b0;
   endtask
 
+  bit reading_in_shift = 1'b0;
+
   task automatic ahb_check_usable(input string what);
-    if (!outputs_judged()) fail($sformatf("%s after a shift, before both resets", what));
+    if (!outputs_judged() && !reading_in_shift) fail($sformatf("%s after a shift, before both resets", what));
   endtask
 
   task automatic ahb_present(input int index);
@@ -1144,8 +1146,46 @@ module peq_tb;
     ahb_release();
   endtask
 
+  // alternate ID, answered by the fabric root, with CONFIG, which crosses to the core side
+  localparam int GROUP_READS = 8;
+  localparam int GROUP_READ_LIMIT = 200;
+  int capture_waits [GROUP_READS];
+  bit capture_answered = 1'b0;
+
+  task automatic group_transfers(output int waits [GROUP_READS], output bit answered);
+    ahb_acquire();
+    for (int index = 0; index < GROUP_READS; index++) begin
+      ahb_setup(index, 1'b0, index % 2 == 0 ? ADDRESS_ID : ADDRESS_CONFIG, 3'd2, 32'h0);
+      op_rdata[index] = 32'hDEAD_BEEF;
+      op_resp[index] = 1'b1;
+      op_waits[index] = -1;
+    end
+    fork
+      begin
+        fork
+          ahb_run(GROUP_READS);
+          repeat (GROUP_READ_LIMIT) @(negedge bus_clock);
+        join_any
+        disable fork;
+      end
+    join
+    answered = ahb_run_done;
+    if (!answered) begin
+      ahb_present_idle();
+      ahb_sel = 1'b0;
+    end
+    for (int index = 0; index < GROUP_READS; index++) waits[index] = op_waits[index];
+    ahb_release();
+  endtask
+
   // change scan_en with scan_clk held low, 40 ns after its fall and 35 ns before its next rise
   task automatic hook_scan_enable(input bit value);
+    // read the register interface in capture, as the reference for the shift
+    if (value) begin
+      group_transfers(capture_waits, capture_answered);
+      check(capture_answered, "register reads in capture got no answer");
+      $display("  register reads in capture: CONFIG after %0d waits back to back", capture_waits[GROUP_READS - 1]);
+    end
     ahb_acquire();
     @(negedge scan_clk);
     scan_clock_held = 1'b1;
@@ -1158,17 +1198,49 @@ module peq_tb;
     ahb_release();
   endtask
 
-  // drive scan_in 40 ns after each rising edge of scan_clk, as the test controller does
-  task automatic hook_scan_shift(input int cycles);
+  // drive scan_in 40 ns after each rising edge of scan_clk and strobe scan_out 5 ns later, as the test controller does
+  task automatic hook_scan_shift(input int cycles, input logic [31:0] config_value);
+    bit chain_data;
     ahb_acquire();
     check(scan_en === 1'b1, "shift hook run with scan_en low");
+    chain_data = 1'b0;
     repeat (cycles) begin
       @(posedge scan_clk);
       #(scan_period * 0.8);
       scan_in = random_next()[23:0];
+      #(scan_period * 0.1);
+      if (scan_out !== '0) chain_data = 1'b1;
     end
     $display("  %0d scan_clk cycles shifted", cycles);
     ahb_release();
+    if (chain_data) $display("  scan_out carried chain data, so the shift clocks are left to the chains");
+    else check_shift_groups(config_value);
+  endtask
+
+  // Where no chain reaches scan_out (the RTL and the synthesized netlist), every register keeps
+  // its function in shift. Each group clock then shows in the register interface: the fabric
+  // root carries group 2's shift clock and the core side of the AHB unit hangs on group 1's.
+  task automatic check_shift_groups(input logic [31:0] config_value);
+    int waits [GROUP_READS];
+    bit answered;
+    reading_in_shift = 1'b1;
+    group_transfers(waits, answered);
+    reading_in_shift = 1'b0;
+    check(answered, $sformatf("register reads in shift got no answer within %0d scan_clk cycles: group 1 or group 2 shift clock stopped",
+          GROUP_READ_LIMIT));
+    if (!answered) return;
+    // The first crossing after the idle shift may be shorter, so only the later ones are
+    // held to the wait counts seen in capture, where every root follows scan_clk directly.
+    for (int index = 0; index < GROUP_READS; index += 2) begin
+      check(!op_resp[index] && id_good(op_rdata[index]) && waits[index] == 0,
+            $sformatf("ID read %0d in shift: %s %h after %0d waits; group 2 shift clock (fabric root) not following scan_clk",
+            index / 2, response_name(op_resp[index]), op_rdata[index], waits[index]));
+      check(!op_resp[index + 1] && op_rdata[index + 1] == config_value && (index == 0 || waits[index + 1] == capture_waits[index + 1]),
+            $sformatf("CONFIG read %0d in shift: %s %h after %0d waits, %h after %0d in capture; group 1 shift clock not following scan_clk",
+            index / 2, response_name(op_resp[index + 1]), op_rdata[index + 1], waits[index + 1], config_value, capture_waits[index + 1]));
+    end
+    $display("  register reads in shift: CONFIG after %0d waits back to back, %0d in capture", waits[GROUP_READS - 1],
+             capture_waits[GROUP_READS - 1]);
   endtask
 
   // Assert both resets after a shift and hold them over two rising edges of scan_clk.
@@ -1216,7 +1288,7 @@ module peq_tb;
       HOOK_DISABLED: hook_disabled(hook_argument[number][0]);
       HOOK_SCAN_RESET: hook_scan_reset(hook_argument[number][0]);
       HOOK_SCAN_ENABLE: hook_scan_enable(hook_argument[number][0][0]);
-      HOOK_SCAN_SHIFT: hook_scan_shift(int'(hook_argument[number][0]));
+      HOOK_SCAN_SHIFT: hook_scan_shift(int'(hook_argument[number][0]), hook_argument[number][1]);
       HOOK_SCAN_RESETS: hook_scan_resets(hook_argument[number][0]);
       default: fail($sformatf("unknown hook %0d", number));
     endcase
