@@ -268,6 +268,12 @@ foreach {upper lower} $store_macros {
   }
 }
 
+# Keep a strip along the west face of the bank column free of cells. The wires that
+# pass from one pair's channel to the next run there, and the registers packed
+# against the face left them too few tracks on Metal1 and Metal2.
+set face_x [expr {$store_x - $macro_halo}]
+add_blockage [expr {$face_x - $store_face_strip}] $core_y $face_x $core_top
+
 # Keep the gaps between bank pairs for wiring: the east pins stand in them, and the
 # wires between the sequencer and the pairs cross them. Logic packed into them left
 # no room for either. A strip at the core's edge takes the port buffers.

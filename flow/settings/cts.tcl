@@ -21,4 +21,6 @@ set cts_hold_margin 0.1
 set clock_balance_roots {g0 g1 g2}
 set clock_balance_cell sg13g2_buf_8
 set clock_balance_tolerance 0.04
-set clock_balance_max 6
+# Ten buffers at most: with each tree held to 0.15 ns, one placement left group 1's
+# tree 0.58 ns early, which took seven
+set clock_balance_max 10

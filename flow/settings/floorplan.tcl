@@ -13,6 +13,7 @@ set store_channel 120.0
 set store_gap_least 70.0
 set store_edge_channel 80.0
 set store_register_band 30.0
+set store_face_strip 15.0
 set core_root_pattern {^u_clocks\.u_root_mux_g\d\.u_cell$}
 set port_buffer_strip 60.0
 set macro_halo 10.0

@@ -7,7 +7,10 @@ set place_dont_use {
 }
 set signal_layers Metal1-TopMetal1
 set clock_layers Metal2-TopMetal1
-set place_density 0.62
+# The placer's target density stays under the cells' share of the free area. With
+# the bank column's face strip, three placement seeds left global route over capacity
+# on 9, 144 and 217 gcell edges at 0.62, and on 2, 10 and 145 at 0.50.
+set place_density 0.50
 set keep_cells {sg13g2_dlygate*}
 set place_timing_driven 1
 set place_repair_timing 1
