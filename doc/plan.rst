@@ -555,7 +555,9 @@ the read data, which meets there bit by bit from the four pairs. The gaps
 between pairs, where the east pins stand, are kept free of logic except a 60 um
 strip at the core edge for the port buffers. They are 69.5 um in p4, 0.5 um
 under the 70 um that the settings ask for, because the core's lower edge moved
-from 20.16 to 22.68 um after the height was sized.
+from 20.16 to 22.68 um after the height was sized. A 15 um strip along the
+column's west face, outside the halo, is kept free of cells, because the wires
+that pass from one pair's channel to the next run along that face.
 
 Clock roots
 ~~~~~~~~~~~
@@ -574,10 +576,12 @@ and the skew over ``clk`` was 0.52 ns against the 0.5 ns limit. The tree stage
 therefore measures each group's mean arrival at its flops (slow corner, test
 clock held off) and puts ``sg13g2_buf_8`` buffers behind an early root mux until
 that group is within 0.04 ns of the latest (``clock_balance_*``, kept from
-later repairs): four on group 0 and one on group 1 in run p10, and two on
-group 1 in run p11, whose placement differs. Routed, the skew over ``clk``
-is then 0.458 ns at the slow corner and 0.224 ns at the fast one (run p11,
-``make check-clocks``).
+later repairs, ten at most). Each group's tree is held to 0.15 ns of skew and
+spends none on timing. With 0.4 ns and 0.2 ns of useful skew (run p12) the
+SRAM clock pins came 0.27 ns ahead of their flops and the routed skew over
+``clk`` was 0.521 ns. Run p13 put five buffers on group 1 and four on group 2,
+and its routed skew over ``clk`` is 0.236 ns at the slow corner and 0.175 ns
+at the fast one, with insertion up to 2.622 ns (``make check-clocks``).
 
 Pins
 ~~~~

@@ -20,6 +20,15 @@ p9     routed repair        +0.137       0         +0.067    24 edges    0      
 p10    routed repair        +0.244       0         +0.072    38 edges    0                 4.611        ``06_clock_balance.rst``
 p11    routed repair        +0.099       0         +0.072    10 edges    0                 4.593        ``07_first_signoff.rst``
 p12    routed repair        +0.059       0         +0.060    18 edges    0                 4.613        ``07_first_signoff.rst``
+q1     routed repair        -0.003       -0.00     +0.052    12 edges    0                 4.590        ``08_clock_skew_and_overflow.rst``
+q2     routed repair        +0.077       0         +0.060    24 edges    0                 4.597        ``08_clock_skew_and_overflow.rst``
+q3     routed repair        +0.122       0         +0.070    9 edges     0                 4.599        ``08_clock_skew_and_overflow.rst``
+q4     global route         +0.10        0         +0.10     144 edges   not routed        4.626        ``08_clock_skew_and_overflow.rst``
+q5     global route         -0.23        -3.00     +0.10     217 edges   not routed        4.646        ``08_clock_skew_and_overflow.rst``
+q6     routed repair        +0.053       0         +0.055    2 edges     0                 4.635        ``08_clock_skew_and_overflow.rst``
+q7     global route         -0.24        -0.53     +0.10     10 edges    not routed        4.637        ``08_clock_skew_and_overflow.rst``
+q8     global route         +0.07        0         +0.10     145 edges   not routed        4.645        ``08_clock_skew_and_overflow.rst``
+p13    routed repair        +0.053       0         +0.055    2 edges     0                 4.635        ``08_clock_skew_and_overflow.rst``
 =====  ===================  ===========  ========  ========  ==========  ================  ===========  ===========================
 
 Synthesis slack (run LC) is by ideal clocks and fan-out wire estimates before
