@@ -98,3 +98,55 @@ west of the face strip at the top of pair 3's channel (x 2,549 and 2,578 um,
 y 360 um), where the wires from that channel turn north to pair 2. The
 detailed router clears them. They stand in ``signoff/pending`` as
 ``flow_overflow``.
+
+Sign-off of p13
+---------------
+
+``signoff run signoff/peq.toml`` ran in full on p13 at commit f6188cd, with
+``--record``, in 57 minutes:
+
+::
+
+  PASS  mutants      2 of 2 items passed, 495 s
+  PASS  electrical   37 of 37 items passed, 1522 s
+  PASS  slack        84 of 84 items passed, 1614 s
+  PASS  ir           2 of 2 items passed, 2267 s
+  PASS  lvs          12 of 12 items passed, 3003 s
+  PASS  drc          3 of 3 items passed, 3222 s
+  PASS  routing      6 of 6 items passed, 3379 s
+  OPEN  goals        0 of 2 items passed, 0 s
+  SIGNOFF OPEN peq (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+Figures (``runs/signoff.csv``): setup slack +0.074 ns, from a store bank's read
+data to its read register (``u_store.gen_macro[6]``, A_DOUT[21]), where p12
+had +0.242 ns with the SRAM clocks 0.27 ns early; hold slack +0.062 ns; 188.8
+mW at the functional workload; static IR drop 1.172% on VDD and 1.219% on VSS;
+2.555 mm2 of cells. Mutants: 28 of 30 and 18 of 20 caught, one proved
+equivalent; survivors 6, 15, 90 and 104. Mutant 11 of p12 is caught by the
+bench's scan test, which now reads the register interface at the end of a
+shift (commit 521f006).
+
+The project's own checks on p13 (``make checks`` and ``tools/sim.mk`` with
+``NETSIM_NETLIST`` and ``NETSIM_FINAL`` set to ``build/p13/final.v``):
+
+::
+
+  PASS hold buffers: 2078 cells, 29159.2 um2, 1.141% of the cell area (2555134 um2), limit under 2.0%
+  PASS: 4 synchronizer bits connect their stages directly
+  PASS func slow clk insertion: mean 2.480 ns, max 2.622 ns, limit 3.000 ns
+  PASS func slow clk skew: 0.236 ns (2.386 to 2.622 ns), limit 0.500 ns
+  PASS func fast clk skew: 0.175 ns (1.021 to 1.196 ns), limit 0.500 ns
+  PASS shift slow gap g1 to g2: 12.120 ns, at least 5.000 ns
+  PASS shift fast gap g1 to g2: 5.173 ns, at least 5.000 ns
+  PASS shift VDD: 1.349% at the workload, 1.686% at 1.25 times, limit 1.600% (2.000% at 1.25 times)
+  PASS shift VSS: 1.377% at the workload, 1.722% at 1.25 times, limit 1.600% (2.000% at 1.25 times)
+  reset-x on build/p13/final.v: PASS
+  bist on build/p13/final.v: PASS
+  shift on build/p13/final.v: PASS
+
+The hold buffers rose from 0.881% to 1.141% of the cell area with the flatter
+trees. The fast corner's gap from group 1 to group 2 fell from 5.519 to 5.173
+ns, since group 1's tree took one balance buffer more than group 2's.
+
+``runs/final.png`` is the routed layout of p13, drawn from ``build/p13/eco.def``
+by ``flow/image.tcl`` at 5 um a pixel (``IMAGE_RESOLUTION=5``, routes shown).

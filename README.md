@@ -13,32 +13,31 @@ ID. It is one flat block, `peq`, in IHP SG13G2 at 125 MHz, with six RLS lanes,
 The design is **not signed off**: `signoff run` in full ends in SIGNOFF
 OPEN (28 checks pass; the two locked throughput goals are open). The block is routed at full size with no router violation, meets
 setup and hold in all four modes at every corner, passes DRC and LVS, and is
-proved equal to the RTL. The layout figures below come from run p12, a clean
-build of the flow at commit `0369b76` (the flow has not changed since), and
-the sign-off figures from `signoff run` on p12 at commit `8933f99`; a row
-that names another run says so. `make ci` at commit `38d8c0b` rebuilt the
-flow from an empty folder with the same results (slow setup +0.059 ns, fast hold +0.060 ns, 0 router violations, in 29 minutes). Every miss stands in
-`signoff/pending` with its figure and cause.
+proved equal to the RTL. The layout figures below come from run p13, a clean
+build of the flow at commit `f6188cd` (the flow has not changed since), and
+the sign-off figures from `signoff run` on p13 at the same commit; a row that
+names another run says so. Every miss stands in `signoff/pending` with its
+figure and cause.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.0 ns at 1.08 V, 125 C, with 5% OCV and 3% uncertainty | setup slack +0.242 ns at sign-off (+0.059 ns in the flow's routed repair) | p12 |
-| Hold | met at both corners | hold slack +0.073 ns at sign-off (+0.060 ns fast in the flow) | p12 |
-| Cells | about 110,000 | 146,880 synthesized at 6 lanes (218,242 at 12) | p12, runs/01_lane_count.rst |
+| Core clock | 8.0 ns at 1.08 V, 125 C, with 5% OCV and 3% uncertainty | setup slack +0.074 ns at sign-off (+0.053 ns in the flow's routed repair) | p13 |
+| Hold | met at both corners | hold slack +0.062 ns at sign-off (+0.055 ns fast in the flow) | p13 |
+| Cells | about 110,000 | 146,880 synthesized at 6 lanes (218,242 at 12) | p13, runs/01_lane_count.rst |
 | Cycles a symbol | 1,152 / LANES + 24 (216 at 6 lanes); locked goal 120 | 212 at 6 lanes; 116 at 12 lanes in the unit testbench | bench run `test=workload` |
 | Cycles a 128-symbol burst | locked goal 15,999 | 27,187 at 6 lanes; 14,829 at 12 lanes in the unit testbench | bench run `test=workload` |
 | Taps against the model | bit for bit | bit for bit on every recorded burst | bench run `test=cases` |
-| Bench and mutants | BENCH PASS; 26 of 30 and 14 of 20 mutants caught | BENCH PASS in all 9 runs; 27 of 30 and 18 of 20 (one more proved equivalent) | sign-off of p12 |
-| Outline | 1.5:1 at 62% starting utilization | die 3,509.73 x 2,339.82 um; 52.4% at the floorplan, 56.8% placed (open) | p12, runs/05_full_utilization.rst |
-| Scan | 24 chains within ten flops, three groups of eight | 24 chains of 750 to 751 flops, groups of 6,002, 6,002 and 6,001, one lockup latch | p12, `make check` |
-| Routing | no overflow, no router violation | global route overflow on 18 gcell edges (open), 0 router violations; antennas, routing, DRC and LVS pass at sign-off | p12 |
-| Equivalence | routed netlist equal to the RTL | proved by sign-off, and in two steps through the synthesis netlist in `make ci` | p12 |
-| Clock trees | insertion at most 3.0 ns, skew at most 0.5 ns a domain | clk: insertion at most 2.456 ns slow and 1.117 ns fast; skew 0.521 ns slow (open) and 0.268 ns fast. hclk: insertion at most 1.294 ns, skew 0.055 ns slow and 0.074 ns fast | p12, `make checks` |
-| Shift stagger | group edges at least 5 ns apart at the flops | at least 12.93 ns slow and 5.519 ns fast | p12, `make checks` |
-| Static IR drop | 1.6% at the workload (2% at 1.25 times) | functional 1.172% VDD and 1.229% VSS at sign-off; shift workload 1.449% VDD and 1.521% VSS, 1.811% and 1.901% at 1.25 times (`make checks`) | p12 |
-| Hold buffers | under 2% of cell area | 0.881% (1,762 cells, 22,317 um2) | p12, `make checks` |
-| Power | no limit; reported | 188.7 mW at sign-off (functional workload) | p12 |
-| DRC, LVS, sign-off | SIGNOFF PASS | DRC (590 rules) and LVS pass; SIGNOFF OPEN, with only the goals open | p12 |
+| Bench and mutants | BENCH PASS; 26 of 30 and 14 of 20 mutants caught | BENCH PASS in all 9 runs; 28 of 30 and 18 of 20 (one more proved equivalent) | sign-off of p13 |
+| Outline | 1.5:1 at 62% starting utilization | die 3,509.73 x 2,339.82 um; 52.4% at the floorplan, 56.9% placed (open) | p13, runs/05_full_utilization.rst |
+| Scan | 24 chains within ten flops, three groups of eight | 24 chains of 750 to 751 flops, groups of 6,002, 6,002 and 6,001, one lockup latch | p13, `make check` |
+| Routing | no overflow, no router violation | global route overflow on 2 gcell edges (open), 0 router violations; antennas, routing, DRC and LVS pass at sign-off | p13, runs/08_clock_skew_and_overflow.rst |
+| Equivalence | routed netlist equal to the RTL | proved by sign-off, and in two steps through the synthesis netlist in `make ci` | p13 |
+| Clock trees | insertion at most 3.0 ns, skew at most 0.5 ns a domain | clk: insertion at most 2.622 ns slow and 1.196 ns fast; skew 0.236 ns slow and 0.175 ns fast. hclk: insertion at most 1.329 ns, skew 0.046 ns slow and 0.016 ns fast | p13, `make checks` |
+| Shift stagger | group edges at least 5 ns apart at the flops | at least 12.12 ns slow and 5.173 ns fast | p13, `make checks` |
+| Static IR drop | 1.6% at the workload (2% at 1.25 times) | functional 1.172% VDD and 1.219% VSS at sign-off; shift workload 1.349% VDD and 1.377% VSS, 1.686% and 1.722% at 1.25 times (`make checks`) | p13 |
+| Hold buffers | under 2% of cell area | 1.141% (2,078 cells, 29,159 um2) | p13, `make checks` |
+| Power | no limit; reported | 188.8 mW at sign-off (functional workload) | p13 |
+| DRC, LVS, sign-off | SIGNOFF PASS | DRC (590 rules) and LVS pass; SIGNOFF OPEN, with only the goals open | p13 |
 
 ## Status
 
@@ -47,9 +46,11 @@ clocking, the interface guide, the bit-accurate model, the full RTL, the
 self-checking testbench and its mutants, the constraints of the four modes,
 and the flow at full size through detailed routing, a routed timing repair,
 GDS and the hand-off views. The scan shift, four-state reset and memory BIST
-simulations pass on the routed netlist of p12, as do the project's IR,
-crossing and hold-buffer checks and the clock insertion and stagger gap
-checks; the clock skew check misses (below).
+simulations pass on the routed netlist of p13, as do the project's IR,
+crossing, hold-buffer and clock checks. The clock skew over `clk` meets its
+limit since the trees were held to 0.15 ns each (0.236 ns in p13, 0.521 ns in
+p12), and the scan test of the bench now catches a stopped group shift clock
+(mutant 11 of p12).
 
 Open, each with its figure in `signoff/pending`:
 
@@ -59,38 +60,39 @@ Open, each with its figure in `signoff/pending`:
   design has 6, set from the cell count as the requirements ask, where the
   required rate is 216 cycles a symbol. The locked limits misstate the
   requirement at 6 lanes and stay listed.
-- Clock skew over `clk` (`clock_skew`): 0.521 ns at the slow corner against
-  0.5 ns in run p12, from the SRAM clock pins coming some 0.27 ns before their
-  group's flops. Run p11 met it at 0.458 ns.
 - Starting utilization (`floorplan_utilization`): 52.4% at the floorplan and
-  56.8% placed against 62%; the store column sets the core height.
-- Global route overflow (`flow_overflow`): 18 gcell edges in run p12, which
-  the detailed router clears.
-- Surviving mutant 11 wants a better test (see below).
+  56.9% placed against 62%. The store column's four facing pairs set the core
+  height, and a macro plan at 61.9% overflowed global route (run p8).
+- Global route overflow (`flow_overflow`): 2 gcell edges in run p13 (18 in
+  p12), one Metal2 track each beside the lowest bank pair's channel, which the
+  detailed router clears. The count follows the placement seed
+  (`runs/08_clock_skew_and_overflow.rst`).
 
 Known weaknesses of the verification:
 
-- Five mutants survive in the sign-off of p12. Mutant 11 (the input of the
-  18th delay stage of stagger step 1 held low, which stops the shift clocks
-  of groups 1 and 2) is new in this draw and still wants a better bench test:
-  the bench cannot see a shift clock, since the RTL ties `scan_out` low, and
-  only the netlist shift simulation exercises the stagger. It is open.
-  Mutant 15 (the stagger gate's test enable held at the
-  shift mux select) changes nothing that the bench can see, since both nets
-  are `scan_en` in every mode. Mutants 6 and 104 (a capture-full term of the
+- Four mutants survive in the sign-off of p13. Mutant 15 (the stagger gate's
+  test enable held at the shift mux select) changes nothing that the bench can
+  see, since both nets are `scan_en` in every mode. Mutants 6 and 104 (a capture-full term of the
   BIST drain wait, and the gain unit's accept condition for `pshift`) change
   no reachable output. Mutant 90 (a lane's `start_in` without reset) differs
   only before the first start after a reset that the interface forbids.
 - The RTL of the gain unit reads `lane_word` and `shift` past their ends
   (`rtl/peq_gain.sv` lines 449 and 494), which gives x in simulation. The
   equivalence proof therefore lets an x of the RTL take any value.
-- In test mode the bench no longer makes register accesses while `scan_en` is
-  high, because the registers then shift. The staggered shift clocks are timed
-  in the shift mode and exercised by the shift simulation, not by the bench.
-  The bench never checks `scan_out`, which the RTL ties low.
-- The clock check reads one extracted SPEF for both corners.
-- The sign-off equivalence of the final netlist is not a full proof: 1,434 of
-  58,862 compare points rest on 20,000 random cycles (sign-off of p12).
+- The scan test of the bench sees the group shift clocks only where no chain
+  reaches `scan_out`, as in the RTL and the synthesized netlist, whose
+  registers keep their function in shift: it reads ID (answered on group 2's
+  shift clock) and CONFIG (which crosses to group 1) at the end of a shift and
+  compares the wait counts with those in capture. It does not see group 0's
+  shift clock, nor the order of the group edges, and on a stitched netlist it
+  leaves the clocks to the netlist shift simulation. The staggered clocks are
+  timed in the shift mode.
+- The clock check reads one extracted SPEF for both corners, since the kit
+  has one set of extraction rules (sign-off's own corners share one extraction
+  too).
+- The sign-off comparison of the synthesized netlist with the RTL is not a
+  full proof: 1,435 of 58,862 compare points rest on 20,000 random cycles
+  (sign-off of p13). The routed netlist is proved equal to the synthesized one.
 - The locked throughput goals are stated for 12 lanes. The design has 6,
   chosen from the cell count, so those two goals stay open.
 
