@@ -70,8 +70,9 @@ Face strip 15 um, 0.62            9 (q3)     144 (q4)   217 (q5)
 Face strip 15 um, 0.50            2 (q6)     10 (q7)    145 (q8)
 ================================  =========  =========  =========
 
-A 30 um strip (75 edges) and a bank column moved 3.84 um west onto the
-router's 7.2 um grid (376 edges) were worse on seed 1. Routability-driven
+A 30 um strip was worse: 75 edges on seed 1 at a density of 0.62, and 109,
+16 and 133 edges on seeds 1 to 3 at 0.50 (runs q9 to q11). So was a bank
+column moved 3.84 um west onto the router's 7.2 um grid (376 edges on seed 1). Routability-driven
 placement and 150 rounds of global route in place of 50 changed no count. The
 hot spots of the bad seeds lie elsewhere, beside the capture channel and along
 the west end of the middle lane row's strips as well as at the store column,

@@ -28,6 +28,9 @@ q5     global route         -0.23        -3.00     +0.10     217 edges   not rou
 q6     routed repair        +0.053       0         +0.055    2 edges     0                 4.635        ``08_clock_skew_and_overflow.rst``
 q7     global route         -0.24        -0.53     +0.10     10 edges    not routed        4.637        ``08_clock_skew_and_overflow.rst``
 q8     global route         +0.07        0         +0.10     145 edges   not routed        4.645        ``08_clock_skew_and_overflow.rst``
+q9     global route         -0.08        -0.50     +0.10     109 edges   not routed        4.644        ``08_clock_skew_and_overflow.rst``
+q10    global route         +0.06        0         +0.10     16 edges    not routed        4.629        ``08_clock_skew_and_overflow.rst``
+q11    global route         +0.03        0         +0.10     133 edges   not routed        4.634        ``08_clock_skew_and_overflow.rst``
 p13    routed repair        +0.053       0         +0.055    2 edges     0                 4.635        ``08_clock_skew_and_overflow.rst``
 =====  ===================  ===========  ========  ========  ==========  ================  ===========  ===========================
 
