@@ -32,6 +32,37 @@ q9     global route         -0.08        -0.50     +0.10     109 edges   not rou
 q10    global route         +0.06        0         +0.10     16 edges    not routed        4.629        ``08_clock_skew_and_overflow.rst``
 q11    global route         +0.03        0         +0.10     133 edges   not routed        4.634        ``08_clock_skew_and_overflow.rst``
 p13    routed repair        +0.053       0         +0.055    2 edges     0                 4.635        ``08_clock_skew_and_overflow.rst``
+b1     global route         -0.09        -0.18     +0.10     2 edges     not routed        4.634        ``09_pin_channels_and_outline.rst``
+b2     global route         -0.24        -0.53     +0.10     10 edges    not routed        4.637        ``09_pin_channels_and_outline.rst``
+b3     global route         +0.07        0         +0.10     145 edges   not routed        4.645        ``09_pin_channels_and_outline.rst``
+a1     global route         -0.10        -0.89     +0.10     50 edges    not routed        4.619        ``09_pin_channels_and_outline.rst``
+a2     global route         +0.03        0         +0.10     42 edges    not routed        4.641        ``09_pin_channels_and_outline.rst``
+a3     global route         -0.22        -7.39     +0.10     21 edges    not routed        4.640        ``09_pin_channels_and_outline.rst``
+m1     global route         +0.04        0         +0.10     9 edges     not routed        4.628        ``09_pin_channels_and_outline.rst``
+m2     global route         -0.12        -0.33     +0.10     78 edges    not routed        4.627        ``09_pin_channels_and_outline.rst``
+m3     global route         0            0         +0.10     59 edges    not routed        4.636        ``09_pin_channels_and_outline.rst``
+g1     global route         -0.29        -3.62     +0.10     217 edges   not routed        4.645        ``09_pin_channels_and_outline.rst``
+g2     global route         +0.09        0         +0.10     8 edges     not routed        4.618        ``09_pin_channels_and_outline.rst``
+g3     global route         +0.04        0         +0.10     22 edges    not routed        4.646        ``09_pin_channels_and_outline.rst``
+r1     global route         -0.07        -0.50     +0.10     11 edges    not routed        4.607        ``09_pin_channels_and_outline.rst``
+r2     global route         +0.08        0         +0.10     11 edges    not routed        4.644        ``09_pin_channels_and_outline.rst``
+r3     global route         -0.15        -3.84     +0.10     192 edges   not routed        4.633        ``09_pin_channels_and_outline.rst``
+k1     global route         -0.03        -0.03     +0.10     207 edges   not routed        4.631        ``09_pin_channels_and_outline.rst``
+k2     global route         -0.11        -1.45     +0.10     4 edges     not routed        4.613        ``09_pin_channels_and_outline.rst``
+k3     global route         +0.11        0         +0.10     5 edges     not routed        4.645        ``09_pin_channels_and_outline.rst``
+w1     global route         +0.09        0         +0.10     44 edges    not routed        4.627        ``09_pin_channels_and_outline.rst``
+w2     global route         +0.01        0         +0.08     1 edge      not routed        4.639        ``09_pin_channels_and_outline.rst``
+w3     global route         +0.21        0         +0.10     8 edges     not routed        4.623        ``09_pin_channels_and_outline.rst``
+v1     global route         -0.20        -0.20     +0.10     162 edges   not routed        4.619        ``09_pin_channels_and_outline.rst``
+v2     global route         +0.19        0         +0.10     1 edge      not routed        4.634        ``09_pin_channels_and_outline.rst``
+v3     global route         -0.21        -0.21     +0.10     41 edges    not routed        4.625        ``09_pin_channels_and_outline.rst``
+y1     global route         -0.04        -0.45     +0.10     27 edges    not routed        4.671        ``09_pin_channels_and_outline.rst``
+y2     global route         -0.04        -0.04     +0.10     13 edges    not routed        4.635        ``09_pin_channels_and_outline.rst``
+y3     global route         -0.92        -25.27    +0.10     1,403       not routed        4.646        ``09_pin_channels_and_outline.rst``
+z1     global route         -0.05        -0.14     +0.10     21 edges    not routed        4.641        ``09_pin_channels_and_outline.rst``
+z2     global route         +0.12        0         +0.10     3 edges     not routed        4.638        ``09_pin_channels_and_outline.rst``
+z3     global route         -0.23        -2.27     +0.01     2,648       not routed        4.641        ``09_pin_channels_and_outline.rst``
+c1     global route         -0.83        -1.26     +0.10     2,279       not routed        4.627        ``09_pin_channels_and_outline.rst``
 =====  ===================  ===========  ========  ========  ==========  ================  ===========  ===========================
 
 Synthesis slack (run LC) is by ideal clocks and fan-out wire estimates before

@@ -64,11 +64,14 @@ Open, each with its figure in `signoff/pending`:
   requirement at 6 lanes and stay listed.
 - Starting utilization (`floorplan_utilization`): 52.4% at the floorplan and
   56.9% placed against 62%. The store column's four facing pairs set the core
-  height, and a macro plan at 61.9% overflowed global route (run p8).
+  height, and two macro plans at 61.9% overflowed global route on 5,354 and
+  2,279 gcell edges (runs p8 and c1, `runs/09_pin_channels_and_outline.rst`).
 - Global route overflow (`flow_overflow`): 2 gcell edges in run p13 (18 in
   p12), one Metal2 track each beside the lowest bank pair's channel, which the
   detailed router clears. The count follows the placement seed
-  (`runs/08_clock_skew_and_overflow.rst`).
+  (`runs/08_clock_skew_and_overflow.rst`); ten floorplan and placement
+  variants, each over three seeds, left between 1 and 2,648 edges and none
+  beat the committed floorplan (`runs/09_pin_channels_and_outline.rst`).
 
 Known weaknesses of the verification:
 
