@@ -59,6 +59,10 @@ As k, and capture channel 140 um centred between strips (RD)    44    1     8   
 As w, without routability-driven placement                      162   1     41     v1 to v3
 As w, west corridor 187 um and lane channel 80 um (RD)          27    13    1,403  y1 to y3
 As y, without routability-driven placement                      21    3     2,648  z1 to z3
+As w, corridor beside the capture banks kept free of cells      14    4     11     t1 to t3
+As t, west corridor 187 um and lane channel 80 um               2     35    208    u1 to u3
+As t, face strip 30 um                                          188   7     3      x1 to x3
+As t, face strip 35 um beside the top and bottom pairs          13    2     3      e1 to e3
 ==============================================================  ====  ====  =====  ========
 
 What they show:
@@ -79,12 +83,32 @@ What they show:
   spread overflow over the whole west half (2,648 edges, and 1,403 with
   routability-driven placement).
 
+* Keeping the corridor between the capture banks and the array free of
+  cells (t1 to t3) gave the first floorplan with no poor draw (14, 4 and 11
+  edges), and a face strip widened to 35 um beside the outer pairs, where
+  all of a pair's wires turn one way, lowered that to 13, 2 and 3 (e1 to e3).
+
 No floorplan removed the overflow for all three seeds, and none beat p13's
-for the seed the flow uses. The best mean (w1 to w3, 18 edges against 52 for
-p13's floorplan) has 44 edges on seed 1. The flow keeps the floorplan of p13
-and its default seed; ``flow_overflow`` stays open in ``signoff/pending``.
-Choosing a seed by its count was not done, since the next netlist would draw
-again.
+for the seed the flow uses. The lowest mean (e1 to e3, 6 edges against 52 for
+p13's floorplan) has 13 edges on seed 1, against 2 for p13. The flow keeps the
+floorplan of p13 and its default seed; ``flow_overflow`` stays open in
+``signoff/pending``. Choosing a seed by its count was not done, since the next
+netlist would draw again.
+
+What is left in e1 lies along the face of the bank column, 10 to 40 um west
+of the face strip, on the read data of banks 2 to 6
+(``u_store.gen_macro[N].u_sram.read_data``). All 512 read data bits leave
+their channels west and run along the face to one 8 to 1 multiplexer
+(``rtl/peq_store.sv``, ``read_word``), which the placer puts near the middle of
+the column, so the face carries up to 256 of them at mid-height besides the
+write data and the store's other wires. The placement also shows where the
+space went: in p13 the sequencer's registers lie mostly in the north half of
+the west column (median at x = 571 um, y = 1,773 um; u_gain's at x = 374 um,
+y = 556 um), not beside the bank column where the architecture puts it, since
+the 200 um west of the bank column holds the store's own logic. Its wires to
+the store and the result pins cross the array. A read multiplexer split by
+pair in the channels, or room for the sequencer by the bank column, would
+change the RTL or the outline, and neither was tried.
 
 The runs with pair gaps of 50 um stopped at first in the power grid
 (``PDN-0008``, a row under a bank's halo): the core clock roots, placed on the

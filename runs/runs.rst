@@ -62,6 +62,18 @@ y3     global route         -0.92        -25.27    +0.10     1,403       not rou
 z1     global route         -0.05        -0.14     +0.10     21 edges    not routed        4.641        ``09_pin_channels_and_outline.rst``
 z2     global route         +0.12        0         +0.10     3 edges     not routed        4.638        ``09_pin_channels_and_outline.rst``
 z3     global route         -0.23        -2.27     +0.01     2,648       not routed        4.641        ``09_pin_channels_and_outline.rst``
+t1     global route         -0.01        -0.03     +0.10     14 edges    not routed        4.618        ``09_pin_channels_and_outline.rst``
+t2     global route         -0.21        -0.58     +0.10     4 edges     not routed        4.641        ``09_pin_channels_and_outline.rst``
+t3     global route         +0.08        0         +0.10     11 edges    not routed        4.632        ``09_pin_channels_and_outline.rst``
+u1     global route         +0.02        0         +0.10     2 edges     not routed        4.634        ``09_pin_channels_and_outline.rst``
+u2     global route         -0.11        -0.77     +0.10     35 edges    not routed        4.634        ``09_pin_channels_and_outline.rst``
+u3     global route         -0.60        -6.72     +0.10     208 edges   not routed        4.694        ``09_pin_channels_and_outline.rst``
+x1     global route         +0.02        0         +0.10     188 edges   not routed        4.648        ``09_pin_channels_and_outline.rst``
+x2     global route         +0.11        0         +0.10     7 edges     not routed        4.635        ``09_pin_channels_and_outline.rst``
+x3     global route         -0.19        -2.68     +0.10     3 edges     not routed        4.651        ``09_pin_channels_and_outline.rst``
+e1     global route         -0.10        -0.10     +0.10     13 edges    not routed        4.645        ``09_pin_channels_and_outline.rst``
+e2     global route         +0.02        0         +0.10     2 edges     not routed        4.640        ``09_pin_channels_and_outline.rst``
+e3     global route         +0.13        0         +0.10     3 edges     not routed        4.622        ``09_pin_channels_and_outline.rst``
 c1     global route         -0.83        -1.26     +0.10     2,279       not routed        4.627        ``09_pin_channels_and_outline.rst``
 =====  ===================  ===========  ========  ========  ==========  ================  ===========  ===========================
 

@@ -69,9 +69,12 @@ Open, each with its figure in `signoff/pending`:
 - Global route overflow (`flow_overflow`): 2 gcell edges in run p13 (18 in
   p12), one Metal2 track each beside the lowest bank pair's channel, which the
   detailed router clears. The count follows the placement seed
-  (`runs/08_clock_skew_and_overflow.rst`); ten floorplan and placement
+  (`runs/08_clock_skew_and_overflow.rst`); fourteen floorplan and placement
   variants, each over three seeds, left between 1 and 2,648 edges and none
-  beat the committed floorplan (`runs/09_pin_channels_and_outline.rst`).
+  removed it or beat the committed floorplan on its seed
+  (`runs/09_pin_channels_and_outline.rst`). What is left runs along the face
+  of the bank column, where the read data of all eight banks meet at one
+  multiplexer.
 
 Known weaknesses of the verification:
 
