@@ -4,10 +4,11 @@ Pin channels, placement draws and the 62% outline
 Run p13 leaves 2 gcell edges over the adjusted capacity after global route, and
 its outline starts at 52.4% utilization against the 62% of the specification.
 The runs below tried to remove both. Each starts from the synthesized netlist
-of p13 (frozen RTL, commit f6188cd) and ends at global route after its repair,
-the stage at which the flow judges a floorplan; none was routed in detail.
-Each floorplan was run with the placement seeds 1, 2 and 3, since the count
-follows the draw (``08_clock_skew_and_overflow.rst``). The flow's scripts were
+of p13 (frozen RTL, commit f6188cd), except d1 to f3 at the end, and ends at
+global route after its repair, the stage at which the flow judges a
+floorplan; none was routed in detail. Each floorplan was run with the
+placement seeds 1, 2 and 3, since the count follows the draw
+(``08_clock_skew_and_overflow.rst``). The flow's scripts and the RTL were
 changed only in scratch copies; the committed flow is that of p13.
 
 Where the overflow sits
@@ -108,7 +109,18 @@ y = 556 um), not beside the bank column where the architecture puts it, since
 the 200 um west of the bank column holds the store's own logic. Its wires to
 the store and the result pins cross the array. A read multiplexer split by
 pair in the channels, or room for the sequencer by the bank column, would
-change the RTL or the outline, and neither was tried.
+change the RTL or the outline.
+
+The first was tried in a scratch copy of the RTL: ``read_word`` chose within
+each pair by the bank select's low bit and then among the pairs, which is the
+same function (146,910 cells against 146,880). The bench passed on it
+(``signoff run --only lock,design,bench``), but global route did not improve:
+81, 2 and 36 edges with p13's floorplan (d1 to d3) and 5, 4 and 7 with that of
+e1 to e3 (f1 to f3). In f1 the read data of pairs 2 and 3 still meet in pair
+2's channel, whose register bands now hold the store's output registers
+(``store_window_data``), so the flat synthesis and the placer did not keep the
+pair selection beside each pair. The RTL change was not kept, and the RTL
+stays frozen at commit 54413ff.
 
 The runs with pair gaps of 50 um stopped at first in the power grid
 (``PDN-0008``, a row under a bank's halo): the core clock roots, placed on the

@@ -74,6 +74,12 @@ x3     global route         -0.19        -2.68     +0.10     3 edges     not rou
 e1     global route         -0.10        -0.10     +0.10     13 edges    not routed        4.645        ``09_pin_channels_and_outline.rst``
 e2     global route         +0.02        0         +0.10     2 edges     not routed        4.640        ``09_pin_channels_and_outline.rst``
 e3     global route         +0.13        0         +0.10     3 edges     not routed        4.622        ``09_pin_channels_and_outline.rst``
+d1     global route         -0.01        -0.01     +0.10     81 edges    not routed        4.625        ``09_pin_channels_and_outline.rst``
+d2     global route         -0.16        -2.01     +0.10     2 edges     not routed        4.644        ``09_pin_channels_and_outline.rst``
+d3     global route         +0.02        0         +0.05     36 edges    not routed        4.644        ``09_pin_channels_and_outline.rst``
+f1     global route         -0.50        -2.67     +0.10     5 edges     not routed        4.627        ``09_pin_channels_and_outline.rst``
+f2     global route         -0.21        -0.48     +0.10     4 edges     not routed        4.632        ``09_pin_channels_and_outline.rst``
+f3     global route         -0.05        -0.24     +0.10     7 edges     not routed        4.622        ``09_pin_channels_and_outline.rst``
 c1     global route         -0.83        -1.26     +0.10     2,279       not routed        4.627        ``09_pin_channels_and_outline.rst``
 =====  ===================  ===========  ========  ========  ==========  ================  ===========  ===========================
 
