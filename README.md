@@ -16,9 +16,9 @@ setup and hold in all four modes at every corner, passes DRC and LVS, and is
 proved equal to the RTL. The layout figures below come from run p13, a clean
 build of the flow at commit `f6188cd` (the flow has not changed since), and
 the sign-off figures from `signoff run` on p13 at the same commit; a row that
-names another run says so. `make ci` at commit `ed1011c` rebuilt the flow
+names another run says so. `make ci` at commit `0a618ff` rebuilt the flow
 from an empty folder with the same results (slow setup +0.053 ns, fast hold
-+0.055 ns, 2 gcell edges over capacity, 0 router violations) in 24 minutes.
++0.055 ns, 2 gcell edges over capacity, 0 router violations) in 17 minutes.
 Every miss stands in `signoff/pending` with its figure and cause.
 
 | Target | Specification | Measured | Run |
