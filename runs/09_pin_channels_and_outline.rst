@@ -128,6 +128,42 @@ row one halo above mid-height before the rows were cut, kept that row whole
 under the lower bank of pair 1. In the scratch copies the roots were placed
 after the rows were cut, which gives them the same place.
 
+Router rounds and local clearing
+--------------------------------
+
+Two more runs at p13's floorplan, on its clock tree (``cts.odb`` of p13), asked
+whether the router or the placement around the last edges leaves them.
+
+Run i1 gave both global routes of the stage an explicit limit of 100 rounds,
+which also turns the router's early end off. Both stopped where they stop in
+p13, after 12 rounds at 7 edges and after the repair at 2, each time on the
+router's note that the edges left still have free tracks::
+
+  [INFO GRT-9010] 2 gcell edges exceed the adjusted capacity by 2 tracks; all have free tracks.
+
+A full route of the repaired design of p13 in place of the incremental one
+ended at 24 edges.
+
+Runs n1 to n3 added a clearing step after the repair: cells were kept off a box
+one gcell wider than each edge left over capacity for one detailed placement,
+the nets of the moved cells were routed again and the boxes lifted, in up to
+three rounds. It made every draw worse:
+
+======  ====  ==================  ==================
+Run     Seed  After the repair    After the rounds
+======  ====  ==================  ==================
+n1      1     2                   4, 3, 4
+n2      2     10                  16, 20, 37
+n3      3     145                 181, 243, 188
+======  ====  ==================  ==================
+
+The edges are made by wires, not by the cells beside them. In n1 the four
+edges left lie in the gcells at the south-west corner of bank 6, at x = 2,606
+to 2,628 um and y = 360 to 381 um, where the wires of the lowest pair's channel
+turn north along the face, and the gcell column that holds 3.84 um of the
+macro has a capacity of 9. The incremental route moves only the nets of the
+moved cells. Neither change was kept.
+
 62% starting utilization
 ------------------------
 

@@ -81,6 +81,10 @@ f1     global route         -0.50        -2.67     +0.10     5 edges     not rou
 f2     global route         -0.21        -0.48     +0.10     4 edges     not routed        4.632        ``09_pin_channels_and_outline.rst``
 f3     global route         -0.05        -0.24     +0.10     7 edges     not routed        4.622        ``09_pin_channels_and_outline.rst``
 c1     global route         -0.83        -1.26     +0.10     2,279       not routed        4.627        ``09_pin_channels_and_outline.rst``
+i1     global route         -0.09        -0.18     +0.10     2 edges     not routed        4.634        ``09_pin_channels_and_outline.rst``
+n1     global route         -0.14        -0.60     +0.10     4 edges     not routed        4.634        ``09_pin_channels_and_outline.rst``
+n2     global route         -0.26        -0.52     +0.10     37 edges    not routed        4.637        ``09_pin_channels_and_outline.rst``
+n3     global route         +0.03        0         +0.09     188 edges   not routed        4.645        ``09_pin_channels_and_outline.rst``
 =====  ===================  ===========  ========  ========  ==========  ================  ===========  ===========================
 
 Synthesis slack (run LC) is by ideal clocks and fan-out wire estimates before
