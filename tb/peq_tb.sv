@@ -1241,6 +1241,35 @@ module peq_tb;
     end
     $display("  register reads in shift: CONFIG after %0d waits back to back, %0d in capture", waits[GROUP_READS - 1],
              capture_waits[GROUP_READS - 1]);
+    check_shift_bist();
+  endtask
+
+  // The BIST controller is on group 0, so a run requested in shift shows as running in
+  // STATUS only while group 0's shift clock follows scan_clk. The march then goes on
+  // until the resets that end the shift stop it.
+  localparam int SHIFT_BIST_POLLS = 40;
+
+  task automatic check_shift_bist();
+    logic [31:0] status;
+    bit running;
+    bit done_seen;
+    reading_in_shift = 1'b1;
+    done_seen = 1'b0;
+    @(negedge scan_clk);
+    mbist_en = 1'b1;
+    running = 1'b0;
+    for (int polls = 0; polls < SHIFT_BIST_POLLS && !running; polls++) begin
+      read_status(status);
+      running = status[5];
+      if (mbist_done !== 1'b0) done_seen = 1'b1;
+    end
+    @(negedge scan_clk);
+    mbist_en = 1'b0;
+    reading_in_shift = 1'b0;
+    check(running, $sformatf("BIST requested in shift never showed running in %0d STATUS reads (last %h): group 0 shift clock not following scan_clk",
+          SHIFT_BIST_POLLS, status));
+    check(!done_seen, "mbist_done high while a BIST requested in shift was starting");
+    $display("  BIST requested in shift: STATUS %h, left running until the resets", status);
   endtask
 
   // Assert both resets after a shift and hold them over two rising edges of scan_clk.
