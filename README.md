@@ -51,8 +51,8 @@ GDS and the hand-off views. The scan shift, four-state reset and memory BIST
 simulations pass on the routed netlist of p13, as do the project's IR,
 crossing, hold-buffer and clock checks. The clock skew over `clk` meets its
 limit since the trees were held to 0.15 ns each (0.236 ns in p13, 0.521 ns in
-p12), and the scan test of the bench now catches a stopped group shift clock
-(mutant 11 of p12).
+p12), and the scan test of the bench catches a stopped group shift clock (mutant 11
+of p12) and a stopped group 0 shift clock (a copy of the RTL).
 
 Open, each with its figure in `signoff/pending`:
 
@@ -89,10 +89,12 @@ Known weaknesses of the verification:
   equivalence proof therefore lets an x of the RTL take any value.
 - The scan test of the bench sees the group shift clocks only where no chain
   reaches `scan_out`, as in the RTL and the synthesized netlist, whose
-  registers keep their function in shift: it reads ID (answered on group 2's
-  shift clock) and CONFIG (which crosses to group 1) at the end of a shift and
-  compares the wait counts with those in capture. It does not see group 0's
-  shift clock, nor the order of the group edges, and on a stitched netlist it
+  registers keep their function in shift. At the end of a shift it reads ID
+  (answered on group 2's shift clock) and CONFIG (which crosses to group 1)
+  and compares the wait counts with those in capture, and it requests a BIST,
+  whose controller is on group 0, and waits for STATUS to show it running. A
+  copy of the RTL whose group 0 shift clock stops in shift fails there. The
+  test does not see the order of the group edges, and on a stitched netlist it
   leaves the clocks to the netlist shift simulation. The staggered clocks are
   timed in the shift mode.
 - The clock check reads one extracted SPEF for both corners, since the kit
