@@ -71,8 +71,9 @@ Open, each with its figure in `signoff/pending`:
   detailed router clears. The count follows the placement seed
   (`runs/08_clock_skew_and_overflow.rst`); fourteen floorplan and placement
   variants, each over three seeds, left between 1 and 2,648 edges and none
-  removed it or beat the committed floorplan on its seed
-  (`runs/09_pin_channels_and_outline.rst`). What is left runs along the face
+  removed it or beat the committed floorplan on its seed. More router rounds
+  left the same 2 edges, and moving the cells out of the gcells around them
+  raised the count on every seed (`runs/09_pin_channels_and_outline.rst`). What is left runs along the face
   of the bank column, where the read data of all eight banks meet at one
   multiplexer.
 
