@@ -85,6 +85,7 @@ i1     global route         -0.09        -0.18     +0.10     2 edges     not rou
 n1     global route         -0.14        -0.60     +0.10     4 edges     not routed        4.634        ``09_pin_channels_and_outline.rst``
 n2     global route         -0.26        -0.52     +0.10     37 edges    not routed        4.637        ``09_pin_channels_and_outline.rst``
 n3     global route         +0.03        0         +0.09     188 edges   not routed        4.645        ``09_pin_channels_and_outline.rst``
+l1     global route         -0.45        -6.43     +0.10     637 edges   not routed        4.633        ``09_pin_channels_and_outline.rst``
 =====  ===================  ===========  ========  ========  ==========  ================  ===========  ===========================
 
 Synthesis slack (run LC) is by ideal clocks and fan-out wire estimates before
