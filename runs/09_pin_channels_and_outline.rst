@@ -167,10 +167,10 @@ moved cells. Neither change was kept.
 Run l1 moved the bank column 3.36 um east (the east edge channel 76.63 um in
 place of 80 um), so that the banks' west edges lie on a gcell boundary at
 x = 2,628.0 um and the column beside the face keeps its full capacity. On the
-flow's seed global route left 304 edges, then 637 after the repair, 235 of
-them in the west corridor by the upper capture bank (x = 500 to 1,000 um,
-y = 1,250 to 1,500 um): the small shift in the east drew a poor placement in
-the west, as the seeds do. It was not kept.
+flow's seed the first global route left 304 edges, 235 of them in the west
+corridor by the upper capture bank (x = 500 to 1,000 um, y = 1,250 to
+1,500 um), and 637 were left after the repair. The small shift in the east drew
+a poor placement in the west, as the seeds do. It was not kept.
 
 62% starting utilization
 ------------------------
