@@ -11,12 +11,14 @@ ID. It is one flat block, `peq`, in IHP SG13G2 at 125 MHz, with six RLS lanes,
 ![Routed layout](runs/final.png)
 
 The design is **not signed off**: `signoff run` in full ends in SIGNOFF
-OPEN (28 checks pass; the two locked throughput goals are open). The block is routed at full size with no router violation, meets
-setup and hold in all four modes at every corner, passes DRC and LVS, and is
-proved equal to the RTL. The layout figures below come from run p13, a clean
-build of the flow at commit `f6188cd` (the flow has not changed since), and
-the sign-off figures from `signoff run` on p13 at the same commit; a row that
-names another run says so. `make ci` at commit `0a618ff` rebuilt the flow
+OPEN (29 checks pass; the two locked throughput goals are open). The block is
+routed at full size with no router violation, meets setup and hold in all four
+modes at every corner, passes DRC and LVS, and is proved equal to the RTL. The
+layout figures below come from run p13, a clean build of the flow at commit
+`f6188cd` (the flow and the RTL have not changed since), and the sign-off
+figures from `signoff run` in full on p13 at commit `d20bcf8`, which adds the
+scan test's group 0 check to the bench (`runs/10_signoff_at_d20bcf8.rst`); a
+row that names another run says so. `make ci` at commit `0a618ff` rebuilt the flow
 from an empty folder with the same results (slow setup +0.053 ns, fast hold
 +0.055 ns, 2 gcell edges over capacity, 0 router violations) in 17 minutes.
 Every miss stands in `signoff/pending` with its figure and cause.
@@ -29,7 +31,7 @@ Every miss stands in `signoff/pending` with its figure and cause.
 | Cycles a symbol | 1,152 / LANES + 24 (216 at 6 lanes); locked goal 120 | 212 at 6 lanes; 116 at 12 lanes in the unit testbench | bench run `test=workload` |
 | Cycles a 128-symbol burst | locked goal 15,999 | 27,187 at 6 lanes; 14,829 at 12 lanes in the unit testbench | bench run `test=workload` |
 | Taps against the model | bit for bit | bit for bit on every recorded burst | bench run `test=cases` |
-| Bench and mutants | BENCH PASS; 26 of 30 and 14 of 20 mutants caught | BENCH PASS in all 9 runs; 28 of 30 and 18 of 20 (one more proved equivalent) | sign-off of p13 |
+| Bench and mutants | BENCH PASS; 26 of 30 and 14 of 20 mutants caught | BENCH PASS in all 9 runs; 28 of 30 and 18 of 20 (one more proved equivalent) | sign-off of p13 at `d20bcf8` |
 | Outline | 1.5:1 at 62% starting utilization | die 3,509.73 x 2,339.82 um; 52.4% at the floorplan, 56.9% placed (open) | p13, runs/05_full_utilization.rst |
 | Scan | 24 chains within ten flops, three groups of eight | 24 chains of 750 to 751 flops, groups of 6,002, 6,002 and 6,001, one lockup latch | p13, `make check` |
 | Routing | no overflow, no router violation | global route overflow on 2 gcell edges (open), 0 router violations; antennas, routing, DRC and LVS pass at sign-off | p13, runs/08_clock_skew_and_overflow.rst |
@@ -79,7 +81,7 @@ Open, each with its figure in `signoff/pending`:
 
 Known weaknesses of the verification:
 
-- Four mutants survive in the sign-off of p13. Mutant 15 (the stagger gate's
+- Four mutants survive in the sign-off of p13 at `d20bcf8`. Mutant 15 (the stagger gate's
   test enable held at the shift mux select) changes nothing that the bench can
   see, since both nets are `scan_en` in every mode. Mutants 6 and 104 (a capture-full term of the
   BIST drain wait, and the gain unit's accept condition for `pshift`) change
@@ -99,11 +101,12 @@ Known weaknesses of the verification:
   leaves the clocks to the netlist shift simulation. The staggered clocks are
   timed in the shift mode.
 - The clock check reads one extracted SPEF for both corners, since the kit
-  has one set of extraction rules (sign-off's own corners share one extraction
-  too).
+  has one set of extraction rules, which is nominal. Sign-off derives its own
+  maximum and minimum RC from the same rules, with the capacitance scaled by
+  1.12 and 0.88; the clock check does not.
 - The sign-off comparison of the synthesized netlist with the RTL is not a
   full proof: 1,435 of 58,862 compare points rest on 20,000 random cycles
-  (sign-off of p13). The routed netlist is proved equal to the synthesized one.
+  (sign-off of p13 at `d20bcf8`). The routed netlist is proved equal to the synthesized one.
 - The locked throughput goals are stated for 12 lanes. The design has 6,
   chosen from the cell count, so those two goals stay open.
 
