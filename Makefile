@@ -133,9 +133,14 @@ handoff: $(HANDOFF)/peq_slow.lib $(HANDOFF)/peq_fast.lib $(BUILD)/final.gds
 	cp $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/scan_chains.json $(HANDOFF)/
 	cp constraints/*.sdc $(HANDOFF)/
 	@ls -l $(HANDOFF)
-$(HANDOFF)/peq_%.lib: flow/handoff.tcl $(BUILD)/eco.odb $(BUILD)/final.spef
+$(HANDOFF)/peq_%.lib: flow/handoff.tcl $(BUILD)/eco.odb $(HANDOFF)/peq_%.spef
+	HANDOFF_CORNER=$* HANDOFF_SPEF=$(HANDOFF)/peq_$*.spef $(LAYOUT) flow/handoff.tcl >$(HANDOFF)/$*.log 2>&1 || (tail -n 20 $(HANDOFF)/$*.log; false)
+
+# Scale the nominal extraction for each corner, as sign-off does, and keep the copies
+.PRECIOUS: $(HANDOFF)/peq_%.spef
+$(HANDOFF)/peq_%.spef: $(BUILD)/final.spef scripts/scale_spef.py
 	mkdir -p $(HANDOFF)
-	HANDOFF_CORNER=$* $(LAYOUT) flow/handoff.tcl >$(HANDOFF)/$*.log 2>&1 || (tail -n 20 $(HANDOFF)/$*.log; false)
+	python3 scripts/scale_spef.py $< $(if $(filter slow,$*),$(SPEF_SCALE_SLOW),$(SPEF_SCALE_FAST)) $@
 $(HANDOFF)/peq.lef: $(HANDOFF)/peq_slow.lib ;
 
 # Sign-off from a clean build: the flow to GDS, the floorplan check, sign-off in every

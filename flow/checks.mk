@@ -33,13 +33,21 @@ check-crossings:
 	@$(CHECK_PIN) python3 scripts/check_crossings.py $(CHECK_DEF) >$(CHECKS)/crossings.log 2>&1; \
 	  status=$$?; cat $(CHECKS)/crossings.log; exit $$status
 
+# The kit's extraction rules are nominal. Sign-off takes its slow and fast corners'
+# capacitance as 1.12 and 0.88 times theirs, so the clock check scales the extracted
+# SPEF alike for each corner.
+SPEF_SCALE_SLOW ?= 1.12
+SPEF_SCALE_FAST ?= 0.88
+
 # Clock insertion and skew, and the shift stagger, at both corners
 check-clocks:
 	@mkdir -p $(CHECKS)
 	@$(CHECK_LAYOUT)
 	@$(CHECK_PARASITICS)
+	@$(if $(CHECK_SPEF),python3 scripts/scale_spef.py $(CHECK_SPEF) $(SPEF_SCALE_SLOW) $(CHECKS)/slow.spef && \
+	  python3 scripts/scale_spef.py $(CHECK_SPEF) $(SPEF_SCALE_FAST) $(CHECKS)/fast.spef,true)
 	@$(CHECK_PIN) python3 scripts/clock_report.py --def $(CHECK_DEF) \
-	  $(if $(CHECK_SPEF),--spef-slow $(CHECK_SPEF) --spef-fast $(CHECK_SPEF)) \
+	  $(if $(CHECK_SPEF),--spef-slow $(CHECKS)/slow.spef --spef-fast $(CHECKS)/fast.spef) \
 	  --func-sdc $(FUNC_SDC) --shift-sdc $(SHIFT_SDC) --out $(CHECKS) \
 	  --jobs $(CHECK_THREADS) --timeout $(CHECK_TIMEOUT) >$(CHECKS)/clocks.log 2>&1; \
 	  status=$$?; cat $(CHECKS)/clocks.log; exit $$status

@@ -27,11 +27,11 @@ foreach lib $libs {
 }
 read_db $build/final.odb
 
-# Time the routed design in functional mode
+# Time the routed design in functional mode, with the corner's scaled extraction
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
-read_spef $build/final.spef
+read_spef $::env(HANDOFF_SPEF)
 report_worst_slack -max
 report_worst_slack -min
 
