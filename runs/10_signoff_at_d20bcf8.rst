@@ -50,3 +50,41 @@ which the record check compares): setup slack +0.074 ns, hold slack +0.062 ns,
 and 104). The RTL comparison proves 16,570 of 18,005 registers' next states
 and leaves the rest to 64 random runs of 20,000 cycles, as before. The order
 of the group edges in shift is still not seen by the bench.
+
+Corner capacitance in the clock check and the hand-off views
+------------------------------------------------------------
+
+Sign-off's corners check notes that the kit's extraction rules are nominal,
+and times its slow corner with 1.12 times their capacitance and its fast corner
+with 0.88 times::
+
+  PASS  corners      18 of 18 items passed, 2275 s
+          note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
+
+The clock check and the hand-off timing views read the flow's nominal SPEF at
+both corners. From commit ``0f90716`` each reads a copy with the capacitance
+scaled alike (``scripts/scale_spef.py``, resistance unchanged). The script
+stops on a net header or a capacitance it cannot read, as seen on a net header
+without its total and on a capacitance given as a triplet. On the routed
+layout of p13 the clock limits still pass:
+
+==========================  ===============  ================
+Clock check on p13          Nominal SPEF     Scaled per corner
+==========================  ===============  ================
+clk insertion, slow (max)   2.622 ns         2.721 ns
+clk skew, slow / fast       0.236 / 0.175    0.240 / 0.176 ns
+hclk insertion, slow (max)  1.329 ns         1.375 ns
+hclk skew, slow / fast      0.046 / 0.016    0.053 / 0.014 ns
+Shift gap, slow (least)     12.120 ns        12.097 ns
+Shift gap, fast (least)     5.173 ns         5.186 ns
+==========================  ===============  ================
+
+The layout tool's own timer, which makes the hand-off views, reads setup lower
+than sign-off's on the same layout. At the slow corner in functional mode it
+reads -0.17 ns on the scaled SPEF (``build/peq/handoff/slow.log``) and
+-0.11 ns on sign-off's own slow extraction, where sign-off reads +0.074 ns; at
+nominal capacitance it reads +0.05 ns. Hold at the fast corner reads +0.05 ns
+against +0.062 ns at sign-off. The difference of about 0.18 ns on one set of
+parasitics lies in the timers, not in the extraction, and was not traced
+further. Sign-off judges the block; the flow's repairs aim at the nominal
+extraction.
