@@ -84,7 +84,8 @@ than sign-off's on the same layout. At the slow corner in functional mode it
 reads -0.17 ns on the scaled SPEF (``build/peq/handoff/slow.log``) and
 -0.11 ns on sign-off's own slow extraction, where sign-off reads +0.074 ns; at
 nominal capacitance it reads +0.05 ns. Hold at the fast corner reads +0.05 ns
-against +0.062 ns at sign-off. The difference of about 0.18 ns on one set of
-parasitics lies in the timers, not in the extraction, and was not traced
-further. Sign-off judges the block; the flow's repairs aim at the nominal
+against +0.062 ns at sign-off. Of the 0.24 ns between the two readings at
+the slow corner, about 0.18 ns lies in the timers (both on sign-off's
+extraction) and 0.06 ns in the extractions. The cause in the timers was not
+traced. Sign-off judges the block; the flow's repairs aim at the nominal
 extraction.
