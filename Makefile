@@ -67,7 +67,7 @@ $(BUILD)/placed.def: $(BUILD)/place.odb ;
 $(eval $(call stage,cts,$(BUILD)/place.odb,$(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl))
 $(eval $(call stage,global_route,$(BUILD)/cts.odb,$(SETTINGS)/place.tcl $(SETTINGS)/route.tcl))
 $(eval $(call stage,route,$(BUILD)/global_route.odb,$(SETTINGS)/place.tcl $(SETTINGS)/route.tcl))
-$(eval $(call stage,eco,$(BUILD)/route.odb,$(SETTINGS)/place.tcl $(SETTINGS)/route.tcl $(ROUTE_REPAIR_HOOK)))
+$(eval $(call stage,eco,$(BUILD)/route.odb,$(SETTINGS)/place.tcl $(SETTINGS)/route.tcl $(ROUTE_REPAIR_HOOK) scripts/scale_spef.py))
 cts: $(BUILD)/cts.odb $(BUILD)/cts_report.txt
 route: $(BUILD)/eco.odb $(BUILD)/global_route_report.txt $(BUILD)/route_report.txt $(BUILD)/eco_report.txt $(BUILD)/final.png
 $(BUILD)/global_route.guide: $(BUILD)/global_route.odb ;
@@ -86,7 +86,7 @@ gds: $(BUILD)/final.gds
 
 # Reports: stage
 define stage_report
-$(call keyed,$(BUILD)/$(1)_report.txt,flow/report.tcl $(STAGE_COMMON) $(SETTINGS)/place.tcl $(SETTINGS)/route.tcl $(BUILD)/$(1).odb,STAGE=$(1) $$(LAYOUT) flow/report.tcl >$(BUILD)/$(1)_report.log 2>&1 || (tail -n 20 $(BUILD)/$(1)_report.log; false))
+$(call keyed,$(BUILD)/$(1)_report.txt,flow/report.tcl scripts/scale_spef.py $(STAGE_COMMON) $(SETTINGS)/place.tcl $(SETTINGS)/route.tcl $(BUILD)/$(1).odb,STAGE=$(1) $$(LAYOUT) flow/report.tcl >$(BUILD)/$(1)_report.log 2>&1 || (tail -n 20 $(BUILD)/$(1)_report.log; false))
 endef
 $(eval $(call stage_report,place))
 $(eval $(call stage_report,cts))

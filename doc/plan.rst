@@ -857,6 +857,14 @@ Every figure in this section is at the slow corner (1.08 V, 125 C) with the 5%
 late derate on cells, unless a row says otherwise. The core period less 3%
 setup uncertainty leaves 8.00 - 0.24 = 7.76 ns.
 
+The figures come from the kit's own Liberty files (``libs.ref``), which
+synthesis, the layout flow and sign-off all read. The open flow platform
+carries copies of an older revision, whose standard cells are faster: on the
+routed layout of run p13 they read 0.3 ns less delay on a lane's side multiplier
+path. Wires are extracted with the kit's nominal rules. Sign-off times the slow
+corner with 1.12 times their capacitance and the fast corner with 0.88 times,
+and the flow's last routed repair aims at the same corners.
+
 SRAM reads
 ~~~~~~~~~~
 

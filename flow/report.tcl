@@ -23,11 +23,16 @@ foreach {layer adjustment} $layer_adjustments {
 # Take parasitics from the wires, from the stage's own global routes, or from the
 # placement. Before routing, a global route that is not kept gives the congestion,
 # before the tree without the clocks.
-if {$stage in {route eco}} {
-  extract_parasitics -ext_model_file $rcx_rules -for_timing
-  if {$stage eq "eco"} {
-    write_spef $build/final.spef
+if {$stage eq "eco"} {
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $build/final.spef
+  foreach {corner factor} $corner_capacitance {
+    exec python3 scripts/scale_spef.py $build/final.spef $factor $build/final_$corner.spef
+    read_spef -corner $corner $build/final_$corner.spef
   }
+  set parasitics "extracted, with the capacitance scaled by [join $corner_capacitance { }]"
+} elseif {$stage eq "route"} {
+  extract_parasitics -ext_model_file $rcx_rules -for_timing
   set parasitics "extracted"
 } elseif {$stage eq "global_route"} {
   read_guides $build/global_route.guide

@@ -20,3 +20,7 @@ set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_pa
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 set eco_rounds 3
+
+# Repair at the corners' capacitance, as sign-off scales the kit's nominal rules
+set corner_capacitance {slow 1.12 fast 0.88}
+set corner_setup_margin 0.05
