@@ -32,6 +32,14 @@ q9     global route         -0.08        -0.50     +0.10     109 edges   not rou
 q10    global route         +0.06        0         +0.10     16 edges    not routed        4.629        ``08_clock_skew_and_overflow.rst``
 q11    global route         +0.03        0         +0.10     133 edges   not routed        4.634        ``08_clock_skew_and_overflow.rst``
 p13    routed repair        +0.053       0         +0.055    2 edges     0                 4.635        ``08_clock_skew_and_overflow.rst``
+eb     routed repair        +0.07        0         +0.05     2 edges     0                 4.635        ``11_kit_liberty_and_corner_repair.rst``
+ec     routed repair        +0.07        0         +0.05     2 edges     0                 4.635        ``11_kit_liberty_and_corner_repair.rst``
+eh     routed repair        +0.07        0         +0.05     2 edges     0                 4.635        ``11_kit_liberty_and_corner_repair.rst``
+et     routed repair        +0.07        0         +0.05     2 edges     0                 4.635        ``11_kit_liberty_and_corner_repair.rst``
+o1     routed repair        -0.13 (C)    -1.39     +0.04 C   6 edges     0                 4.639        ``11_kit_liberty_and_corner_repair.rst``
+o2     routed repair        -0.16 (C)    -0.95     +0.03 C   14 edges    0                 4.623        ``11_kit_liberty_and_corner_repair.rst``
+j1     global route         -0.44        n/a       +0.10     60 edges    not routed        4.626        ``11_kit_liberty_and_corner_repair.rst``
+p14    routed repair        +0.030 (C)   0         +0.094 C  2 edges     0                 4.637        ``11_kit_liberty_and_corner_repair.rst``
 b1     global route         -0.09        -0.18     +0.10     2 edges     not routed        4.634        ``09_pin_channels_and_outline.rst``
 b2     global route         -0.24        -0.53     +0.10     10 edges    not routed        4.637        ``09_pin_channels_and_outline.rst``
 b3     global route         +0.07        0         +0.10     145 edges   not routed        4.645        ``09_pin_channels_and_outline.rst``
@@ -89,4 +97,7 @@ l1     global route         -0.45        -6.43     +0.10     637 edges   not rou
 =====  ===================  ===========  ========  ========  ==========  ================  ===========  ===========================
 
 Synthesis slack (run LC) is by ideal clocks and fan-out wire estimates before
-any repair. Hold of p1 is before the tree and its hold repair.
+any repair. Rows marked C are timed with the extraction's capacitance scaled by
+1.12 at the slow corner and 0.88 at the fast one, as sign-off scales it; p14
+reads +0.09 ns and +0.10 ns at nominal capacitance. Hold of p1 is before the
+tree and its hold repair.
