@@ -85,7 +85,9 @@ reads -0.17 ns on the scaled SPEF (``build/peq/handoff/slow.log``) and
 -0.11 ns on sign-off's own slow extraction, where sign-off reads +0.074 ns; at
 nominal capacitance it reads +0.05 ns. Hold at the fast corner reads +0.05 ns
 against +0.062 ns at sign-off. Of the 0.24 ns between the two readings at
-the slow corner, about 0.18 ns lies in the timers (both on sign-off's
-extraction) and 0.06 ns in the extractions. The cause in the timers was not
-traced. Sign-off judges the block; the flow's repairs aim at the nominal
-extraction.
+the slow corner, about 0.18 ns remained with both on sign-off's extraction and
+0.06 ns lay in the extractions. The 0.18 ns was later traced to the Liberty
+files, not to the timers: sign-off had read the open flow platform's older
+copies of the standard cells, where the flow reads the kit's own
+(``11_kit_liberty_and_corner_repair.rst``, which also makes the flow's last
+repair aim at the scaled corners).
