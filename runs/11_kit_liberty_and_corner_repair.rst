@@ -68,6 +68,8 @@ Functional mode                     p13              p14
 Slow setup, scaled capacitance      -0.17 ns         +0.030 ns
 Fast hold, scaled capacitance       +0.05 ns         +0.094 ns
 Slow setup, nominal                 +0.053 ns        +0.09 ns
+Cells resized, setup / hold         none             253 / 53
+Hold buffers added                  none             128
 Nets rerouted by the corner repair  none             947
 Router violations                   0                0
 Cell and macro area                 4.635 mm2        4.637 mm2

@@ -13,35 +13,39 @@ ID. It is one flat block, `peq`, in IHP SG13G2 at 125 MHz, with six RLS lanes,
 The design is **not signed off**: `signoff run` in full ends in SIGNOFF
 OPEN (29 checks pass; the two locked throughput goals are open). The block is
 routed at full size with no router violation, meets setup and hold in all four
-modes at every corner, passes DRC and LVS, and is proved equal to the RTL. The
-layout figures below come from run p13, a clean build of the flow at commit
-`f6188cd` (the flow and the RTL have not changed since), and the sign-off
-figures from `signoff run` in full on p13 at commit `d20bcf8`, which adds the
-scan test's group 0 check to the bench (`runs/10_signoff_at_d20bcf8.rst`); a
-row that names another run says so. `make ci` at commit `0a618ff` rebuilt the flow
-from an empty folder with the same results (slow setup +0.053 ns, fast hold
-+0.055 ns, 2 gcell edges over capacity, 0 router violations) in 17 minutes.
-Every miss stands in `signoff/pending` with its figure and cause.
+modes at every corner with the kit's own Liberty files, passes DRC and LVS, and
+is proved equal to the RTL. The layout figures below come from run p14, a
+clean build of the flow at commit `0be8bdc`, and the sign-off figures from
+`signoff run` in full on p14 at the same commit
+(`runs/11_kit_liberty_and_corner_repair.rst`); a row that names another run
+says so. Sign-off now reads the kit's Liberty files, as synthesis and the flow
+do, in place of the open flow platform's older copies, and the flow's routed
+repair ends with a repair at the corners' scaled capacitance, which took the
+slow corner from -0.113 ns to +0.057 ns at sign-off. `make ci` at commit
+`a738200` rebuilt the flow from an empty folder with the same results (slow
+setup +0.030 ns and fast hold +0.094 ns at the corners' capacitance, 2 gcell
+edges over capacity, 0 router violations) in 20 minutes. Every miss stands in
+`signoff/pending` with its figure and cause.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.0 ns at 1.08 V, 125 C, with 5% OCV and 3% uncertainty | setup slack +0.074 ns at sign-off (+0.053 ns in the flow's routed repair) | p13 |
-| Hold | met at both corners | hold slack +0.062 ns at sign-off (+0.055 ns fast in the flow) | p13 |
-| Cells | about 110,000 | 146,880 synthesized at 6 lanes (218,242 at 12) | p13, runs/01_lane_count.rst |
+| Core clock | 8.0 ns at 1.08 V, 125 C, with 5% OCV and 3% uncertainty | setup slack +0.057 ns at sign-off, with the kit's Liberty and 1.12 times the nominal capacitance (+0.030 ns in the flow's routed repair at the same capacitance, +0.09 ns at nominal) | p14 |
+| Hold | met at both corners | hold slack +0.091 ns at sign-off (+0.094 ns fast in the flow, at 0.88 times the capacitance) | p14 |
+| Cells | about 110,000 | 146,880 synthesized at 6 lanes (218,242 at 12) | p14, runs/01_lane_count.rst |
 | Cycles a symbol | 1,152 / LANES + 24 (216 at 6 lanes); locked goal 120 | 212 at 6 lanes; 116 at 12 lanes in the unit testbench | bench run `test=workload` |
 | Cycles a 128-symbol burst | locked goal 15,999 | 27,187 at 6 lanes; 14,829 at 12 lanes in the unit testbench | bench run `test=workload` |
 | Taps against the model | bit for bit | bit for bit on every recorded burst | bench run `test=cases` |
-| Bench and mutants | BENCH PASS; 26 of 30 and 14 of 20 mutants caught | BENCH PASS in all 9 runs; 28 of 30 and 18 of 20 (one more proved equivalent) | sign-off of p13 at `d20bcf8` |
-| Outline | 1.5:1 at 62% starting utilization | die 3,509.73 x 2,339.82 um; 52.4% at the floorplan, 56.9% placed (open) | p13, runs/05_full_utilization.rst |
-| Scan | 24 chains within ten flops, three groups of eight | 24 chains of 750 to 751 flops, groups of 6,002, 6,002 and 6,001, one lockup latch | p13, `make check` |
-| Routing | no overflow, no router violation | global route overflow on 2 gcell edges (open), 0 router violations; antennas, routing, DRC and LVS pass at sign-off | p13, runs/08_clock_skew_and_overflow.rst |
-| Equivalence | routed netlist equal to the RTL | proved by sign-off, and in two steps through the synthesis netlist in `make ci` | p13 |
-| Clock trees | insertion at most 3.0 ns, skew at most 0.5 ns a domain | clk: insertion at most 2.622 ns slow and 1.196 ns fast; skew 0.236 ns slow and 0.175 ns fast. hclk: insertion at most 1.329 ns, skew 0.046 ns slow and 0.016 ns fast | p13, `make checks` |
-| Shift stagger | group edges at least 5 ns apart at the flops | at least 12.12 ns slow and 5.173 ns fast | p13, `make checks` |
-| Static IR drop | 1.6% at the workload (2% at 1.25 times) | functional 1.172% VDD and 1.219% VSS at sign-off; shift workload 1.349% VDD and 1.377% VSS, 1.686% and 1.722% at 1.25 times (`make checks`) | p13 |
-| Hold buffers | under 2% of cell area | 1.141% (2,078 cells, 29,159 um2) | p13, `make checks` |
-| Power | no limit; reported | 188.8 mW at sign-off (functional workload) | p13 |
-| DRC, LVS, sign-off | SIGNOFF PASS | DRC (590 rules) and LVS pass; SIGNOFF OPEN, with only the goals open | p13 |
+| Bench and mutants | BENCH PASS; 26 of 30 and 14 of 20 mutants caught | BENCH PASS in all 9 runs; 28 of 30 and 18 of 20 (one more proved equivalent) | sign-off of p14 |
+| Outline | 1.5:1 at 62% starting utilization | die 3,509.73 x 2,339.82 um; 52.4% at the floorplan, 56.9% placed (open) | p14, runs/05_full_utilization.rst |
+| Scan | 24 chains within ten flops, three groups of eight | 24 chains of 750 to 751 flops, groups of 6,002, 6,002 and 6,001, one lockup latch | p14, `make check` |
+| Routing | no overflow, no router violation | global route overflow on 2 gcell edges (open), 0 router violations; antennas, routing, DRC and LVS pass at sign-off | p14, runs/08_clock_skew_and_overflow.rst |
+| Equivalence | routed netlist equal to the RTL | proved by sign-off, and in two steps through the synthesis netlist in `make ci` | p14 |
+| Clock trees | insertion at most 3.0 ns, skew at most 0.5 ns a domain | clk: insertion at most 2.721 ns slow and 1.152 ns fast; skew 0.241 ns slow and 0.176 ns fast. hclk: insertion at most 1.375 ns, skew 0.053 ns slow and 0.014 ns fast (capacitance scaled as at sign-off) | p14, `make checks` |
+| Shift stagger | group edges at least 5 ns apart at the flops | at least 12.097 ns slow and 5.186 ns fast | p14, `make checks` |
+| Static IR drop | 1.6% at the workload (2% at 1.25 times) | functional 1.186% VDD and 1.235% VSS at sign-off; shift workload 1.355% VDD and 1.388% VSS, 1.694% and 1.735% at 1.25 times (`make checks`) | p14 |
+| Hold buffers | under 2% of cell area | 1.180% (2,207 cells, 30,166 um2) | p14, `make checks` |
+| Power | no limit; reported | 191.2 mW at sign-off (functional workload) | p14 |
+| DRC, LVS, sign-off | SIGNOFF PASS | DRC (590 rules) and LVS pass; SIGNOFF OPEN, with only the goals open | p14 |
 
 ## Status
 
@@ -50,8 +54,11 @@ clocking, the interface guide, the bit-accurate model, the full RTL, the
 self-checking testbench and its mutants, the constraints of the four modes,
 and the flow at full size through detailed routing, a routed timing repair,
 GDS and the hand-off views. The scan shift, four-state reset and memory BIST
-simulations pass on the routed netlist of p13, as do the project's IR,
-crossing, hold-buffer and clock checks. The clock skew over `clk` meets its
+simulations pass on the routed netlist of p14, as do the project's IR,
+crossing, hold-buffer and clock checks. Sign-off times the block with the
+kit's own Liberty files, and the routed repair closes setup and hold at the
+capacitance that sign-off gives each corner; the clock check and the hand-off
+timing views scale the extraction alike. The clock skew over `clk` meets its
 limit since the trees were held to 0.15 ns each (0.236 ns in p13, 0.521 ns in
 p12), and the scan test of the bench catches a stopped group shift clock (mutant 11
 of p12) and a stopped group 0 shift clock (a copy of the RTL).
@@ -68,7 +75,7 @@ Open, each with its figure in `signoff/pending`:
   56.9% placed against 62%. The store column's four facing pairs set the core
   height, and two macro plans at 61.9% overflowed global route on 5,354 and
   2,279 gcell edges (runs p8 and c1, `runs/09_pin_channels_and_outline.rst`).
-- Global route overflow (`flow_overflow`): 2 gcell edges in run p13 (18 in
+- Global route overflow (`flow_overflow`): 2 gcell edges in runs p13 and p14 (18 in
   p12), one Metal2 track each beside the lowest bank pair's channel, which the
   detailed router clears. The count follows the placement seed
   (`runs/08_clock_skew_and_overflow.rst`); fourteen floorplan and placement
@@ -81,7 +88,7 @@ Open, each with its figure in `signoff/pending`:
 
 Known weaknesses of the verification:
 
-- Four mutants survive in the sign-off of p13 at `d20bcf8`. Mutant 15 (the stagger gate's
+- Four mutants survive in the sign-off of p14. Mutant 15 (the stagger gate's
   test enable held at the shift mux select) changes nothing that the bench can
   see, since both nets are `scan_en` in every mode. Mutants 6 and 104 (a capture-full term of the
   BIST drain wait, and the gain unit's accept condition for `pshift`) change
@@ -100,13 +107,16 @@ Known weaknesses of the verification:
   test does not see the order of the group edges, and on a stitched netlist it
   leaves the clocks to the netlist shift simulation. The staggered clocks are
   timed in the shift mode.
-- The clock check reads one extracted SPEF for both corners, since the kit
-  has one set of extraction rules, which is nominal. Sign-off derives its own
-  maximum and minimum RC from the same rules, with the capacitance scaled by
-  1.12 and 0.88; the clock check does not.
+- The kit has one set of extraction rules, which is nominal. Sign-off, the
+  flow's last routed repair, the clock check and the hand-off views scale its
+  capacitance by 1.12 at the slow corner and 0.88 at the fast one, and leave
+  the resistance as it is. The repairs before routing estimate the wires at
+  nominal values, so in p14 the last routed repair found 63 endpoints short of
+  its 0.05 ns setup margin (worst -0.174 ns), resized 253 cells for setup and
+  added 128 hold buffers, and routed 947 nets again.
 - The sign-off comparison of the synthesized netlist with the RTL is not a
   full proof: 1,435 of 58,862 compare points rest on 20,000 random cycles
-  (sign-off of p13 at `d20bcf8`). The routed netlist is proved equal to the synthesized one.
+  (sign-off of p14). The routed netlist is proved equal to the synthesized one.
 - The locked throughput goals are stated for 12 lanes. The design has 6,
   chosen from the cell count, so those two goals stay open.
 
