@@ -78,3 +78,32 @@ Cell and macro area                 4.635 mm2        4.637 mm2
 The routed repair's own view of the global routes reads 54 gcell edges over
 the adjusted capacity, all with free tracks, in p13 and p14 alike. It is
 rebuilt from the detailed routes and is not the flow's global route count.
+
+Sign-off of p14
+---------------
+
+``signoff run signoff/peq.toml -D build=build/p14`` in full at commit
+``0be8bdc``, with the kit's Liberty files, took 83 minutes beside other runs::
+
+  PASS  slack        84 of 84 items passed, 1585 s
+  PASS  corners      18 of 18 items passed, 1588 s
+          note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
+  PASS  power        4 of 4 items passed, 1722 s
+  PASS  ir           2 of 2 items passed, 2109 s
+  PASS  lvs          12 of 12 items passed, 2719 s
+  PASS  rtl          7 of 7 items passed, 2750 s
+  PASS  drc          3 of 3 items passed, 2886 s
+  PASS  routing      6 of 6 items passed, 3398 s
+  OPEN  goals        0 of 2 items passed, 0 s
+  SIGNOFF OPEN peq (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
+
+The worst setup slack is +0.057 ns, a recovery check from the core reset
+synchronizer to the sequencer's state (the worst setup check proper is a store
+read at +0.059 ns), and the worst hold slack +0.091 ns. Power is 191.2 mW at
+the functional workload and the static drop 1.186% on VDD and 1.235% on VSS.
+The mutants are unchanged (28 of 30 and 18 of 20 caught, survivors 6, 15, 90
+and 104). On p14 ``make checks`` and the netlist simulations of
+``tools/sim.mk`` pass: hold buffers 1.180% of the cell area, clock skew
+0.241 ns slow and 0.176 ns fast over ``clk``, shift gaps of at least 12.097 ns
+slow and 5.186 ns fast, shift IR drop 1.694% and 1.735% at 1.25 times the
+workload, and the reset-x, BIST and shift simulations.
