@@ -83,7 +83,7 @@ Sign-off of p14
 ---------------
 
 ``signoff run signoff/peq.toml -D build=build/p14`` in full at commit
-``0be8bdc``, with the kit's Liberty files, took 83 minutes beside other runs::
+``0be8bdc``, with the kit's Liberty files, took 80 minutes beside other runs::
 
   PASS  slack        84 of 84 items passed, 1585 s
   PASS  corners      18 of 18 items passed, 1588 s
