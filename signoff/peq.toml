@@ -143,3 +143,61 @@ extra_rules = false
 # the kit's own technology and cell views, as the layout flow reads them
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+# The project's own checks, each given a bad input in a copy of the build. The netlist
+# simulations take the routed netlist, the layout checks its DEF and extraction.
+[[fault]]
+name = "crossing_buffered"
+build = "cp tests/cases/checks/crossing_buffered.v $build/final.v"
+command = "python3 scripts/check_crossings.py $build/final.v"
+says = "FAIL: 2 synchronizer bits or counts miss the rule"
+needs = ["$build/final.v"]
+
+[[fault]]
+name = "hold_heavy"
+build = "cp tests/cases/checks/hold_heavy.def $build/final.def"
+command = "python3 scripts/check_area.py $build/final.def"
+says = "FAIL: hold buffer area"
+needs = ["$build/final.def"]
+
+[[fault]]
+name = "macro_turned"
+build = "python3 tests/cases/faults/turn_macro.py $build/placed.def"
+command = "python3 scripts/check_floorplan.py --def $build/placed.def --settings flow/settings --taps $build/power_taps.txt --chains $build/scan_chains.json --pending signoff/pending"
+says = "FAIL macro orientation"
+needs = ["$build/placed.def", "$build/power_taps.txt", "$build/scan_chains.json"]
+
+[[fault]]
+name = "router_violations"
+build = "python3 tests/cases/faults/router_count.py $build/eco_drc_count.txt 3"
+command = "python3 scripts/flow_gate.py --pending signoff/pending --slack $build/eco_report.txt --congestion $build/global_route_congestion.rpt --router $build/eco_drc_count.txt"
+says = "FAIL, not listed in signoff/pending: 3 violations"
+needs = ["$build/eco_report.txt", "$build/global_route_congestion.rpt", "$build/eco_drc_count.txt"]
+
+[[fault]]
+name = "spef_header"
+build = "python3 tests/cases/faults/spoil_spef.py $build/final.spef"
+command = "python3 scripts/scale_spef.py $build/final.spef 1.12 $build/fault_slow.spef"
+says = "capacitance 0.12.3 is not a number"
+needs = ["$build/final.spef"]
+
+[[fault]]
+name = "reset_sync_unreset"
+build = "python3 tests/cases/faults/tie_pin.py $build/final.v RESET_B 1 'u_clocks\\.u_core_sync\\.(meta|stable)\\$.*' --count 2"
+command = "make -f tools/sim.mk check-reset-x NETSIM_NETLIST=$build/final.v NETSIM_BUILD=$build/netsim-fault"
+says = "RESET-X FAIL"
+needs = ["$build/final.v"]
+
+[[fault]]
+name = "bist_enable_tied"
+build = "python3 tests/cases/faults/tie_pin.py $build/final.v A_BIST_EN 0 'u_store\\.gen_macro\\[7\\]\\.u_sram\\.u_macro'"
+command = "make -f tools/sim.mk check-bist-netlist NETSIM_NETLIST=$build/final.v NETSIM_BUILD=$build/netsim-fault"
+says = "BIST FAIL"
+needs = ["$build/final.v"]
+
+[[fault]]
+name = "chain_broken"
+build = "python3 tests/cases/faults/tie_pin.py $build/final.v SCD 0 'u_clocks\\.u_core_sync\\.stable\\$.*'"
+command = "make -f tools/sim.mk check-shift NETSIM_FINAL=$build/final.v NETSIM_BUILD=$build/netsim-fault"
+says = "SHIFT FAIL"
+needs = ["$build/final.v", "$build/scan_chains.json"]
