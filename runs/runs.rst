@@ -94,10 +94,23 @@ n1     global route         -0.14        -0.60     +0.10     4 edges     not rou
 n2     global route         -0.26        -0.52     +0.10     37 edges    not routed        4.637        ``09_pin_channels_and_outline.rst``
 n3     global route         +0.03        0         +0.09     188 edges   not routed        4.645        ``09_pin_channels_and_outline.rst``
 l1     global route         -0.45        -6.43     +0.10     637 edges   not routed        4.633        ``09_pin_channels_and_outline.rst``
+s1     global route         -0.74        n/a       n/a       3,600       not routed        n/a          ``12_one_lane_column.rst``
+s2     global route         -0.02        n/a       n/a       1,404       not routed        n/a          ``12_one_lane_column.rst``
+s3     routed repair        +0.021 (C)   n/a       +0.094 C  362 edges   0                 n/a          ``12_one_lane_column.rst``
+s4     global route         -0.37        n/a       n/a       1,088       not routed        n/a          ``12_one_lane_column.rst``
+s5     global route         -0.06        n/a       n/a       2,631       not routed        n/a          ``12_one_lane_column.rst``
+p15    routed repair        +0.021 (C)   n/a       +0.094 C  362 edges   0                 n/a          ``12_one_lane_column.rst``
+p16    routed repair        -0.104 (C)   -0.31     n/a       3,612       0                 n/a          ``12_one_lane_column.rst``
+h1     global route         -0.59        n/a       n/a       765 edges   not routed        n/a          ``12_one_lane_column.rst``
+h2     global route         n/a          n/a       n/a       491 edges   not routed        n/a          ``12_one_lane_column.rst``
+rr1    global route         n/a          n/a       n/a       2 edges     not routed        n/a          ``12_one_lane_column.rst``
 =====  ===================  ===========  ========  ========  ==========  ================  ===========  ===========================
 
 Synthesis slack (run LC) is by ideal clocks and fan-out wire estimates before
 any repair. Rows marked C are timed with the extraction's capacitance scaled by
 1.12 at the slow corner and 0.88 at the fast one, as sign-off scales it; p14
 reads +0.09 ns and +0.10 ns at nominal capacitance. Hold of p1 is before the
-tree and its hold repair.
+tree and its hold repair. Runs s1 to h2 are at the 61.9% outline of one lane
+column; their cell area and the figures marked n/a were not recorded. Run rr1
+ripped up and routed again the nets over p14's last edges, from p14's clock
+tree.
