@@ -100,3 +100,14 @@ F7   low       The 512x64 macro asks 0.94 ns of data       Figure corrected     
 F8   low       Port budgets left out the derate on the     The plan counts it (about 0.15 ns)          Port budgets at sign-off
                register's own clock path
 ===  ========  ==========================================  ==========================================  ==========================================
+
+Review of the one-column floorplan
+----------------------------------
+
+A floorplan of one lane column with the bank pairs back to back, made to reach
+the 62% starting utilization, was reviewed the same way (findings G1 to G8).
+The plan was tried in runs s1 to s5, p15 and p16 and not adopted, so its
+findings are kept with those runs in ``runs/12_one_lane_column.rst``. Two of
+them hold for the adopted plan as well, and it answers both: the chip budgets
+its own drop up to the taps (G4, ``doc/plan.rst``, IR drop budget), and the
+plan states the cell count at synthesis (G8).

@@ -73,8 +73,15 @@ Open, each with its figure in `signoff/pending`:
   requirement at 6 lanes and stay listed.
 - Starting utilization (`floorplan_utilization`): 52.4% at the floorplan and
   56.9% placed against 62%. The store column's four facing pairs set the core
-  height, and two macro plans at 61.9% overflowed global route on 5,354 and
-  2,279 gcell edges (runs p8 and c1, `runs/09_pin_channels_and_outline.rst`).
+  height. Three plans at 61.9% missed it: two with two lane columns
+  overflowed global route on 5,354 and 2,279 gcell edges (runs p8 and c1,
+  `runs/09_pin_channels_and_outline.rst`), and one with a single lane column
+  and the bank pairs back to back routed with 0 router violations and met
+  timing (run p15, +0.021 ns slow), but left 362 edges over capacity, a shift
+  IR drop of 1.896% on VDD and a buffer behind a reset synchronizer's first
+  stage; the fixes for those gave a new placement draw at -0.104 ns with
+  3,612 edges (run p16, `runs/12_one_lane_column.rst`). The flow stays at the
+  52.4% outline.
 - Global route overflow (`flow_overflow`): 2 gcell edges in runs p13 and p14 (18 in
   p12), one Metal2 track each beside the lowest bank pair's channel, which the
   detailed router clears. The count follows the placement seed
@@ -82,7 +89,9 @@ Open, each with its figure in `signoff/pending`:
   variants, each over three seeds, left between 1 and 2,648 edges and none
   removed it or beat the committed floorplan on its seed. More router rounds
   left the same 2 edges, and moving the cells out of the gcells around them
-  raised the count on every seed (`runs/09_pin_channels_and_outline.rst`). What is left runs along the face
+  raised the count on every seed (`runs/09_pin_channels_and_outline.rst`).
+  Four rounds of ripping up and routing again the 33 nets over the last edges
+  left the same 2 (run rr1, `runs/12_one_lane_column.rst`). What is left runs along the face
   of the bank column, where the read data of all eight banks meet at one
   multiplexer.
 
