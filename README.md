@@ -22,9 +22,11 @@ says so. Sign-off now reads the kit's Liberty files, as synthesis and the flow
 do, in place of the open flow platform's older copies, and the flow's routed
 repair ends with a repair at the corners' scaled capacitance, which took the
 slow corner from -0.113 ns to +0.057 ns at sign-off. `make ci` at commit
-`a738200` rebuilt the flow from an empty folder with the same results (slow
+`21f4b71` rebuilt the flow from an empty folder with the same results (slow
 setup +0.030 ns and fast hold +0.094 ns at the corners' capacitance, 2 gcell
-edges over capacity, 0 router violations) in 20 minutes. Every miss stands in
+edges over capacity, 0 router violations) in 14 minutes; the flow has not
+changed since `0be8bdc`. The later commits change documents and
+`signoff/pending` only. Every miss stands in
 `signoff/pending` with its figure and cause.
 
 | Target | Specification | Measured | Run |
@@ -62,6 +64,12 @@ timing views scale the extraction alike. The clock skew over `clk` meets its
 limit since the trees were held to 0.15 ns each (0.236 ns in p13, 0.521 ns in
 p12), and the scan test of the bench catches a stopped group shift clock (mutant 11
 of p12) and a stopped group 0 shift clock (a copy of the RTL).
+
+Sign-off's `faults` item gives each of the project's own checks (crossings,
+hold-buffer area, floorplan and scan, flow gate, capacitance scaling, reset
+synchronizers, BIST enables, chains) a bad input and passed 8 of 8 on the
+build of p14 (`signoff run --only faults`, at commit `21f4b71`); the full
+sign-off of p14 ran before that item existed.
 
 Open, each with its figure in `signoff/pending`:
 
