@@ -31,9 +31,19 @@ def read_slack(path):
     return figures
 
 
-def count_markers(path, pattern):
+def read_overflow(path):
+    """Gcell edges over capacity: the router's entries, or the stage's statement of none"""
     with open(path) as report:
-        return len(re.findall(pattern, report.read()))
+        text = report.read()
+    entries = len(re.findall(r"violation type:", text))
+    stated = re.search(r"^# gcell_edges_over_capacity (\d+)\b", text, re.MULTILINE)
+    if stated and entries:
+        raise ValueError("%s states %s gcell edges and lists %d" % (path, stated.group(1), entries))
+    if stated:
+        return int(stated.group(1))
+    if entries:
+        return entries
+    raise ValueError("%s lists no gcell edge and states no count" % path)
 
 
 def read_router(path):
@@ -67,7 +77,7 @@ def main():
 
     # check global route overflow
     if args.congestion:
-        overflow = count_markers(args.congestion, r"violation type:")
+        overflow = read_overflow(args.congestion)
         print("flow gate: %d gcell edges over capacity after global route" % overflow)
         if overflow:
             misses.append(("flow_overflow", "%d gcell edges over capacity" % overflow))

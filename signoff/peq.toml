@@ -175,6 +175,13 @@ says = "FAIL, not listed in signoff/pending: 3 violations"
 needs = ["$build/eco_report.txt", "$build/global_route_congestion.rpt", "$build/eco_drc_count.txt"]
 
 [[fault]]
+name = "overflow_unlisted"
+build = "python3 tests/cases/faults/congestion_edges.py $build/global_route_congestion.rpt 3"
+command = "python3 scripts/flow_gate.py --pending signoff/pending --slack $build/eco_report.txt --congestion $build/global_route_congestion.rpt --router $build/eco_drc_count.txt"
+says = "FAIL, not listed in signoff/pending: 3 gcell edges over capacity"
+needs = ["$build/eco_report.txt", "$build/global_route_congestion.rpt", "$build/eco_drc_count.txt"]
+
+[[fault]]
 name = "spef_header"
 build = "python3 tests/cases/faults/spoil_spef.py $build/final.spef"
 command = "python3 scripts/scale_spef.py $build/final.spef 1.12 $build/fault_slow.spef"

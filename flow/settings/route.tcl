@@ -1,5 +1,13 @@
 # Routing settings
 
+# Capacity that global route holds back on each layer for the detailed router. Metal1
+# keeps 0.9, since the rails and the cells' pins take it. The other layers keep the
+# platform's 0.05: with the placement estimate's 0.65 on Metal2 and 0.5 on Metal3,
+# which were chosen to shorten detailed routing, run p14's global route ended on 2
+# gcell edges over capacity that the detailed router routed clean; at 0.05 it ends on
+# none, and detailed routing stays clean (run g1, runs/13_global_route_capacity.rst).
+set route_layer_adjustments {Metal1 0.9 Metal2 0.05 Metal3 0.05 Metal4 0.05 Metal5 0.05 TopMetal1 0.05}
+
 # Antennas
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
