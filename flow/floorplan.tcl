@@ -239,6 +239,14 @@ dict for {row boxes} $strips {
   set boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $boxes]
   set y0 [microns [[lindex $boxes 0] yMin]]
   set y1 [microns [[lindex $boxes 0] yMax]]
+  if {$strip_band_keepout > 0} {
+    # Keep only channels of this width beside each strip: the rest of its band holds logic
+    foreach box $boxes {
+      add_blockage [expr {[microns [$box xMin]] - $strip_band_keepout}] $y0 [microns [$box xMin]] $y1
+      add_blockage [microns [$box xMax]] $y0 [expr {[microns [$box xMax]] + $strip_band_keepout}] $y1
+    }
+    continue
+  }
   set x0 $array_left
   foreach box $boxes {
     add_blockage $x0 $y0 [microns [$box xMin]] $y1
@@ -248,11 +256,13 @@ dict for {row boxes} $strips {
 }
 
 # Keep the channel along the east edge for wiring: the banks' read data meet there
-# bit by bit, from one pair to the next
+# bit by bit, from one pair to the next. Where the east pins stand beside the banks,
+# a strip at the core edge stays open for their buffers.
+set east_channel_end [expr {$east_pins_beside_banks ? $core_right - $port_buffer_strip : $core_right}]
 foreach inst $store_macros {
   set box [$inst getBBox]
   add_blockage [microns [$box xMax]] [expr {[microns [$box yMin]] - $macro_halo}] \
-    $core_right [expr {[microns [$box yMax]] + $macro_halo}]
+    $east_channel_end [expr {[microns [$box yMax]] + $macro_halo}]
 }
 
 # Keep the middle of each pair's pin channel for the pins' wiring, and bands beside
@@ -319,14 +329,15 @@ set_io_pin_constraint -pin_names $clock_pins \
 set_io_pin_constraint -pin_names $south_pins -region bottom:*
 
 # Close the edge stretches that macros block, and the bank pairs' pin channels,
-# which their own wiring fills
+# which their own wiring fills, unless the east pins stand beside the banks across
+# the east channel
 set excludes {}
 foreach inst $capture_macros {
   set box [$inst getBBox]
   lappend excludes -exclude [format "left:%.2f-%.2f" \
     [expr {[microns [$box yMin]] - $macro_halo}] [expr {[microns [$box yMax]] + $macro_halo}]]
 }
-foreach {upper lower} $store_macros {
+foreach {upper lower} [expr {$east_pins_beside_banks ? {} : $store_macros}] {
   if {$lower eq ""} {
     set lower $upper
   }

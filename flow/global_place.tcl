@@ -93,7 +93,6 @@ array unset cone_ends
 # unit, and its wires to the SRAM crowded the strip's channels.
 set core [$block getCoreArea]
 set halo [dbu $macro_halo]
-set half_channel [dbu [expr {$lane_channel / 2}]]
 set strips {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $macro_lane} {
@@ -111,8 +110,8 @@ foreach strip $strips {
     }
   }
   set region [odb::dbRegion_create $block tile_$lane]
-  odb::dbBox_create $region [expr {[$box xMin] - $half_channel}] $bottom \
-    [expr {[$box xMax] + $half_channel}] [expr {[$box yMin] - $halo}]
+  odb::dbBox_create $region [expr {max([$core xMin], [$box xMin] - [dbu $lane_fence_west])}] $bottom \
+    [expr {min([$core xMax], [$box xMax] + [dbu $lane_fence_east])}] [expr {[$box yMin] - $halo}]
   set group [odb::dbGroup_create $region tile_$lane]
   set cells [expr {[dict exists $lane_cells lane$lane] ? [dict get $lane_cells lane$lane] : {}}]
   foreach inst $cells {

@@ -109,6 +109,43 @@ proc snake_order {flops} {
   return $ordered
 }
 
+# Put each synchronizer's second stage right behind its first, so that the first
+# stage's output drives the second stage's data and scan pins alone, and no repair
+# buffers it for a scan wire to a far flop
+proc pair_synchronizers {ordered} {
+  set firsts [dict create]
+  foreach entry $ordered {
+    if {[regexp {^(.*)\.meta(\\?\[\d+\\?\])?\$} [[lindex $entry 1] getName] -> path bit]} {
+      dict set firsts "$path|$bit" [lindex $entry 0]
+    }
+  }
+  set seconds [dict create]
+  set deferred [dict create]
+  foreach entry $ordered {
+    if {[regexp {^(.*)\.stable(\\?\[\d+\\?\])?\$} [[lindex $entry 1] getName] -> path bit]
+        && [dict exists $firsts "$path|$bit"] && [dict get $firsts "$path|$bit"] eq [lindex $entry 0]} {
+      dict set seconds "$path|$bit" $entry
+      dict set deferred [[lindex $entry 1] getName] 1
+    }
+  }
+  set result {}
+  foreach entry $ordered {
+    set name [[lindex $entry 1] getName]
+    if {[dict exists $deferred $name]} {
+      continue
+    }
+    lappend result $entry
+    if {[regexp {^(.*)\.meta(\\?\[\d+\\?\])?\$} $name -> path bit] && [dict exists $seconds "$path|$bit"]} {
+      lappend result [dict get $seconds "$path|$bit"]
+    }
+  }
+  if {[llength $result] != [llength $ordered]} {
+    error "pairing the synchronizer stages lost flops"
+  }
+  puts "Synchronizer stages paired: [dict size $seconds]"
+  return $result
+}
+
 # Keep a synchronizer's first stage off the end of a chain
 proc settle_chain_end {chain} {
   global sync_first_stage_pattern
@@ -177,7 +214,7 @@ for {set group 0} {$group < $scan_groups} {incr group} {
   if {![dict exists $by_group $group]} {
     error "shift group $group has no flops"
   }
-  set ordered [snake_order [dict get $by_group $group]]
+  set ordered [pair_synchronizers [snake_order [dict get $by_group $group]]]
   set count [llength $ordered]
   set start 0
   for {set k 0} {$k < $scan_chains_per_group} {incr k} {

@@ -4,19 +4,36 @@
 set core_utilization 0.62
 set die_aspect 1.5
 set core_margin 20.16
-set lane_columns 2
+# One lane column of six rows, each strip along its tile's north edge, 459 um from
+# the west column and 300 um from the store column (centred in what is left). With
+# two columns the 62% core left 33 to 40 um beside the array and global route
+# overflowed on thousands of edges (runs p8, c1); one column leaves the logic of
+# each row about 1,000 um of width beside its strip (runs/14_one_column_at_62.rst).
+set lane_columns 1
 set lane_channel 140.0
-set array_gap_west 100.0
-set array_gap_east 200.0
+set array_gap_west 459.0
+set array_gap_east 300.0
 set capture_channel 100.0
+# The store banks stand in facing pairs around 120 um pin channels, and the pairs
+# back to back, 24 um apart, so that the column fits the 62% core's height
 set store_channel 120.0
-set store_gap_least 70.0
-set store_edge_channel 80.0
+set store_gap_least 24.0
+# The channel east of the banks takes the read data, the east pins' wires and, in a
+# strip at the core edge, their buffers; the pins stand beside the banks
+set store_edge_channel 160.0
 set store_register_band 30.0
 set store_face_strip 15.0
 set core_root_pattern {^u_clocks\.u_root_mux_g\d\.u_cell$}
-set port_buffer_strip 60.0
+set port_buffer_strip 30.0
+set east_pins_beside_banks 1
 set macro_halo 10.0
+# Strip rows are kept free of cells only for this width beside each strip; the rest
+# of the row holds the lane's logic
+set strip_band_keepout 40.0
+# The first placement fences each lane's logic below its strip, from this far west
+# of the strip to this far east of it
+set lane_fence_west 480.0
+set lane_fence_east 250.0
 
 # Pins
 set pin_layer_horizontal Metal3
