@@ -435,10 +435,12 @@ instance path, so the same script serves every lane count and re-derives the
 outline when you change it. It fixes the macros, the core clock roots, the pins
 and the keep-outs. The placer places the logic of every unit.
 
-The figures of this section come from run p4 of the flow (146,674 cells at 6
-lanes; 146,880 in run p11), except the outline and utilization, which are
-those of run p11, from its reports ``floorplan_size.txt`` and ``cell_counts.txt`` and
-its floorplan and placement logs, unless a row says it is derived.
+The figures of this section are those of run p17, a clean build of the flow
+at commit ``edbd11c``, from its reports ``floorplan_size.txt``,
+``cell_counts.txt`` and ``power_taps.txt``, its floorplan log and its
+floorplan check, unless a row says it is derived. The record of the plan is
+``runs/14_one_column_at_62.rst``; the earlier plans (two lane columns at
+52.4%, and the first one-column runs) are in ``runs/05`` to ``runs/12``.
 
 Macros
 ~~~~~~
@@ -459,159 +461,133 @@ it. Each macro has a 10 um halo that a placement blockage covers.
 Die size
 ~~~~~~~~
 
-The core is sized twice and the larger result is taken: once from the cell
-and macro area at 62% starting utilization, and once from the macro plan,
-which needs a least width across the three columns and a least height for the
-store column. The margin between die and core is 20.16 um.
+The core is sized three ways and the largest result is taken: from the cell
+and macro area at 62% starting utilization, from the least width of the macro
+plan across the three columns, and from the least height of the store column.
+The margin between die and core is 20.16 um.
 
 ========================  ==============================================  ============
 Bound                     Derivation                                      um
 ========================  ==============================================  ============
 West column               685.49 capture macro + 10 halo                  695.49
-Lane array                2 x 702.83 strips + 140 between the columns     1,845.66
-                          + 100 to the west column + 200 to the store
-East column               784.48 store macro + 10 halo + 80 channel       874.48
-Least core width          sum of the three columns                        3,415.63
-Least core height         4 pairs x (2 x 191.34 + 120 pin channel + 70    2,290.72
+Lane array                one 702.83 strip + 459 to the west column       1,461.83
+                          + 300 to the store column
+East column               784.48 store macro + 10 halo + 160 channel      954.48
+Least core width          sum of the three columns                        3,111.80
+Least core height         4 pairs x (2 x 191.34 + 120 pin channel + 24    2,106.72
                           gap)
-Core width by area        (2.087 + 2.080) mm2 / 0.62 = 6.721 mm2 on a     3,185.14
+Core width by area        (2.090 + 2.080) mm2 / 0.62 = 6.726 mm2 on a     3,186.24
                           1.5:1 die
 ========================  ==============================================  ============
 
-The store column wins. It needs a die 2,290.72 + 2 x 20.16 = 2,331.04 um high,
-against (3,415.63 + 40.32) / 1.5 = 2,303.97 um for the least width and
-2,150.31 um for the area. The core is then rounded to whole rows and sites,
-and its lower edge moves up to the first row boundary, 22.68 um.
+The area wins: it gives a die about 2,150 um high, against (3,111.80 +
+40.32) / 1.5 = 2,101.41 um for the least width and 2,106.72 + 2 x 22.68 =
+2,152.08 um for the store column. The core is then rounded to whole rows and
+sites, and its lower edge moves up to the first row boundary, 22.68 um.
 
 ==========================  ===========================  ==========================
-Result (run p11)            Value                        Source
+Result (run p17)            Value                        Source
 ==========================  ===========================  ==========================
-Die                         3,509.73 x 2,339.82 um       ``floorplan_size.txt``
-Core                        3,468.96 x 2,294.46 um       ``floorplan_size.txt``
-                            (607 rows), from (20.16,
+Die                         3,231.90 x 2,154.60 um       ``floorplan_size.txt``
+Core                        3,191.52 x 2,109.24 um       ``floorplan_size.txt``
+                            (558 rows), from (20.16,
                             22.68) um
-Utilization at floorplan    52.4%, 4.170 mm2 in          ``floorplan_size.txt``,
-                            7.959 mm2                    ``cell_counts.txt``
-Utilization at placement    56.7%, 2.432 mm2 of cells    floorplan check
-                            and 2.080 mm2 of macros in
-                            7.959 mm2
+Utilization at floorplan    61.9%, 4.170 mm2 in          ``floorplan_size.txt``,
+                            6.732 mm2                    ``cell_counts.txt``
+Utilization at placement    67.3%, 2.454 mm2 of cells    floorplan check
+                            and 2.080 mm2 of macros
 ==========================  ===========================  ==========================
 
-Run p4 had a die of 3,498.39 x 2,332.26 um. Its height left out the 2.52 um
-by which the core's lower edge moves to the first row boundary, so the store
-gaps came out 0.5 um short; the height now counts the row margin (finding F5
-of the review table). Utilization therefore starts at 52.4% rather than 62%.
-Placement adds the scan flops, the repair buffers and resizing, and reaches
-56.7%. The floorplan check (``scripts/check_floorplan.py``) passes on p11 with
-utilization as its one listed miss.
+Placement adds the scan flops, the repair buffers and resizing. The floorplan
+check (``scripts/check_floorplan.py``) passes on p17 with no listed miss.
 
 Lane array
 ~~~~~~~~~~
 
-At 6 lanes the array is 2 columns by 3 rows. Lane i sits in row i / 2, counted
-from the north, and in column i mod 2, so each row is one shift group (lanes 0
-and 1 in group 0, 2 and 3 in group 1, 4 and 5 in group 2). Each tile is a third
-of the core high (762.3 um). The lane's strip lies along the tile's north edge
-with its pins facing south onto the lane's logic. The rows under the strips are
-blocked across the whole array, and the 140 um between the columns carries
-the north-south wiring that the strips block on Metal1 to Metal4. The columns
-start at x = 836.64 and 1,679.52 um.
+At 6 lanes the array is one column of six rows. Lane i sits in row i, counted
+from the north, so lanes 0 and 1 are in shift group 0, 2 and 3 in group 1, and
+4 and 5 in group 2. Each tile is a sixth of the core high (351.5 um). The
+lane's strip lies along the tile's north edge at x = 1,214.40 um, 498.9 um
+east of the west column, with its pins facing south onto the lane's logic.
+The rows of a strip are kept free of cells only for 40 um on each side of it,
+so each row's logic has the rest of the row beside its strip, about 500 um to
+the west and 350 um to the east. The first placement, which orders the scan
+chains, fences each lane's logic below its strip from 480 um west to 250 um
+east of it; later placement and repairs are free.
 
-The 12-lane estimate used 3 columns by 4 rows. At 6 lanes, 3 columns by 2 rows
-would make the array set the width. These figures are derived with the
-floorplan script's arithmetic and were not built:
-
-=====================  ============================  ============================
-                       2 columns by 3 rows (built)   3 columns by 2 rows
-=====================  ============================  ============================
-Array width            1,845.66 um                   3 x 702.83 + 2 x 140 + 300
-                                                     = 2,688.49 um
-Least core width       3,415.63 um                   4,258.46 um
-Bound that wins        store column height           array width
-Core                   3,457.92 x 2,286.90 um        4,262.88 x 2,823.66 um
-Die area               8.16 mm2                      12.35 mm2
-Utilization            52.7% at floorplan, 57.5%     34.6% at floorplan, 37.8%
-                       placed                        with the placed area of p4
-=====================  ============================  ============================
-
-With 2 columns the store column sets the height and the array width comes
-within 42 um of the width that this height gives at 1.5:1, so neither side
-leaves much empty core.
+With two columns (runs p1 to p16 at 52.4%) the array set the width with the
+store column's height; at 62% it left 33 to 40 um beside the array, and global
+route overflowed on thousands of gcell edges there (runs p8 and c1). The
+12-lane estimate of the architecture used 3 columns by 4 rows.
 
 Edge columns
 ~~~~~~~~~~~~
 
 The two capture macros stand at the west edge, R0 over MX, and face each other
-across a 97.8 um channel at mid-height (y = 1,115.63 to 1,213.38 um). The
-``dm_*`` pins stand in that channel, so the stream's input registers and both
-buffers' write ports meet in one place.
+across a 101.5 um channel at mid-height (y = 1,025 to 1,126 um). The ``dm_*``
+pins stand in that channel, so the stream's input registers and both buffers'
+write ports meet in one place.
 
-The eight store macros form four pairs down the east side at x = 2,613.60 um,
-R0 over MX, each pair facing across a pin channel of about 120 um (118.6 to
-122.4 um once the macros snap to rows). The middle of each pin channel is kept
-free for the pins' wiring, with 30 um bands beside the pins for the banks' read
-registers. An 80 um channel between the macros and the east core edge carries
-the read data, which meets there bit by bit from the four pairs. The gaps
-between pairs, where the east pins stand, are kept free of logic except a 60 um
-strip at the core edge for the port buffers. They are 69.5 um in p4, 0.5 um
-under the 70 um that the settings ask for, because the core's lower edge moved
-from 20.16 to 22.68 um after the height was sized. A 15 um strip along the
-column's west face, outside the halo, is kept free of cells, because the wires
-that pass from one pair's channel to the next run along that face.
+The eight store macros form four pairs down the east side at x = 2,267.04 um,
+R0 over MX, each pair facing across a pin channel of about 120 um. The pairs
+stand back to back, 24 um apart, and the top and bottom banks come within 12
+um of the core's north and south edges. The middle of each pin channel is kept
+free for the pins' wiring, with 30 um bands beside the pins for the banks'
+read registers, and a 15 um strip along the column's west face, outside the
+halo, is kept free of cells for the wires that pass from one pair's channel to
+the next. A 160 um channel between the macros and the east core edge carries
+the read data, which meets there bit by bit from the four pairs, and the east
+pins' wires; it is kept free of logic except a 30 um strip at the core edge
+for the port buffers.
 
 Clock roots
 ~~~~~~~~~~~
 
 The three core group roots (``u_clocks.u_root_mux_g0`` to ``_g2``) are fixed
-side by side at the centre of the core, from (1,749.12, 1,179.36) um eastward,
+side by side at the centre of the core, from (1,616.16, 1,088.64) um eastward,
 so that no group's tree starts far from its farthest register. The fabric root
-(``u_clocks.u_root_mux_fabric``) is left to the placer, which puts it at the
-east edge by the ``hclk`` pin, at (3,419.52, 1,149.12) um in p4.
+(``u_clocks.u_root_mux_fabric``) is left to the placer.
 
 Each group's tree is built on its own root, so the tree builder balances the
-sinks of one group but not the groups against each other, and their depths
-differ (7 to 8, 6 to 8 and 9 to 10 levels). Routed without a balance (run p9),
-group 0's flops were clocked 0.24 ns and group 1's 0.11 ns ahead of group 2's,
-and the skew over ``clk`` was 0.52 ns against the 0.5 ns limit. The tree stage
-therefore measures each group's mean arrival at its flops (slow corner, test
-clock held off) and puts ``sg13g2_buf_8`` buffers behind an early root mux until
-that group is within 0.04 ns of the latest (``clock_balance_*``, kept from
-later repairs, ten at most). Each group's tree is held to 0.15 ns of skew and
-spends none on timing. With 0.4 ns and 0.2 ns of useful skew (run p12) the
-SRAM clock pins came 0.27 ns ahead of their flops and the routed skew over
-``clk`` was 0.521 ns. Run p13 put five buffers on group 1 and four on group 2,
-and its routed skew over ``clk`` is 0.236 ns at the slow corner and 0.175 ns
-at the fast one, with insertion up to 2.622 ns (``make check-clocks``).
+sinks of one group but not the groups against each other. Routed without a
+balance (run p9), group 0's flops were clocked 0.24 ns and group 1's 0.11 ns
+ahead of group 2's, and the skew over ``clk`` was 0.52 ns against the 0.5 ns
+limit. The tree stage therefore measures each group's mean arrival at its
+flops (slow corner, test clock held off) and puts ``sg13g2_buf_8`` buffers
+behind an early root mux until that group is within 0.04 ns of the latest
+(``clock_balance_*``, kept from later repairs, ten at most). Each group's tree
+is held to 0.15 ns of skew and spends none on timing. With 0.4 ns and 0.2 ns of
+useful skew (run p12) the SRAM clock pins came 0.27 ns ahead of their flops and
+the routed skew over ``clk`` was 0.521 ns. In the 52.4% plan the routed skew
+over ``clk`` was 0.236 to 0.241 ns (runs p13, p14); in the one-column plan it
+is 0.46 to 0.49 ns at the slow corner (runs o2 to o5, p17), close to the
+limit (``make check-clocks``).
 
 Pins
 ~~~~
 
 Pins stand on Metal3 on the west and east edges and on Metal4 on the south
 edge, at least one track apart (0.42 um on Metal3, 0.48 um on Metal4), and at
-least 50 um from the corners. Edge stretches beside a macro or a store pin
-channel are closed to pins. The north edge carries only supply taps.
+least 50 um from the corners. The west edge beside the capture macros is
+closed to pins. The north edge carries only supply taps.
 
-==================  ======  =====================================  ===================  ========
-Edge                Pins    Ports                                  Where (p4)           Tracks
-==================  ======  =====================================  ===================  ========
-West                48      ``dm_*``                               y = 1,131 to 1,194   183
-                                                                   um, in the capture
-                                                                   channel
-East, north half    67      ``rs_*``                               y = 1,166 to 1,715   169
-                                                                   um, in the gaps
-                                                                   between pairs
-East, south half    100     ``ahb_*``, ``hclk``, ``hresetn``       y = 568 to 1,166 um  182
-South, middle       2       ``clk``, ``scan_clk``                  x = 1,756.8 and
-                                                                   1,778.4 um, within
-                                                                   30 um of the middle
-South               54      ``rst_n``, ``test_mode``,              along the edge
+==================  ======  =====================================  ========================
+Edge                Pins    Ports                                  Where (p17, placed)
+==================  ======  =====================================  ========================
+West                48      ``dm_*``                               y = 1,037 to 1,106 um,
+                                                                   in the capture channel
+East, north half    67      ``rs_*``                               y = 1,077 to 1,105 um
+East, south half    100     ``ahb_*``, ``hclk``, ``hresetn``       y = 51 to 1,077 um
+South, middle       2       ``clk``, ``scan_clk``                  x = 1,623.8 and
+                                                                   1,626.2 um
+South               54      ``rst_n``, ``test_mode``,              x = 51 to 3,181 um
                             ``scan_en``, ``scan_in``,
                             ``scan_out``, ``mbist_*``
-==================  ======  =====================================  ===================  ========
+==================  ======  =====================================  ========================
 
-The tracks column counts the free Metal3 tracks in each stretch. Each gap
-between store pairs leaves 49.5 um between the halos (117 tracks), and the
-middle gap is split between the two halves at mid-height.
+The east pins stand beside the banks, across the 160 um channel, and the
+result stream's pins gather at the lower end of the north half, nearest the
+core's middle.
 
 Power grid
 ----------
@@ -623,8 +599,9 @@ VDD. ``flow/pdn.tcl`` builds the grid with the settings of
 =========  ===========  =======  ========================  ===========  ==================================
 Layer      Direction    Width    Pitch                     Resistance   Use
 =========  ===========  =======  ========================  ===========  ==================================
-TopMetal1  north-south  8.0 um   40 um a net, VDD and VSS  2.6 mOhm/um  87 VDD and 86 VSS straps over the
-                                 20 um apart                            whole core height, SRAMs included
+TopMetal1  north-south  12.0 um  40 um a net, VDD and VSS  1.75         One strap of each net every 40 um
+                                 20 um apart               mOhm/um      over the whole core height, SRAMs
+                                                                        included
 Metal5     east-west    3.0 um   22.68 um (six rows) a     34 mOhm/um   Over the SRAMs only, crossing
                                  net                                    their Metal4 supply pins
 Metal1     east-west    0.44 um  every row boundary        0.31 Ohm/um  Cell rails, stacked to every
@@ -644,9 +621,18 @@ are joined to each other only through the rails and their stacks.
 The supply enters at five taps per rail on each of the north and south edges,
 where the chip's TopMetal2 lands. Each tap is the TopMetal1 strap nearest to
 the middle of one fifth of the core width, carried to the die edge and ending
-in a 10 um pin. VDD taps are at x = 352.16, 1,072.16, 1,752.16, 2,432.16 and
-3,152.16 um, and VSS taps at 372.16, 1,052.16, 1,732.16, 2,452.16 and 3,132.16
-um (``power_taps.txt`` of p4). Nothing is drawn on TopMetal2.
+in a 10 um pin. VDD taps are at x = 352.16, 992.16, 1,632.16, 2,272.16 and
+2,912.16 um, and VSS taps at 332.16, 972.16, 1,612.16, 2,252.16 and 2,892.16
+um (``power_taps.txt`` of p17). A tap may stand on a strap that crosses a
+macro at the edge: the strap feeds the rows below the macro. Keeping taps off
+such straps (run o2) crowded three north taps together and raised the shift
+drop from 1.758% to 2.024%. Nothing is drawn on TopMetal2.
+
+The straps were 8 um wide up to run o3. In the 62% core that left the shift
+workload at 1.758% on VDD, most of it along the straps from the taps (a mean
+drop of 14.5 mV against the worst 21.1 mV); 12 um straps took it to 1.360%,
+and 4.5 um Metal5 straps in place of 3 um only to 1.738%
+(``runs/14_one_column_at_62.rst``).
 
 IR drop budget
 ~~~~~~~~~~~~~~
@@ -668,7 +654,7 @@ spread evenly before it reaches 1.6%. Most of the drop is the sideways path
 through the rails, since 82 of the 87 VDD straps are not tapped. If a workload
 needs more, Metal5 straps across the whole core at the same pitch bring the
 same model to about 43 mV per ampere (0.45 A). The model leaves out the macros'
-internal grid and any local hot spot. It is an estimate, and no run has yet
+internal grid and any local hot spot. It is an estimate of the grid of p4, with 8 um straps, and no run had then
 measured either workload on this grid.
 
 =================  =================================================  ==============================
@@ -981,8 +967,8 @@ Floor, step 2 of 25 stages placed as in    5.93 ns     6.15 ns     0.22 ns
 p4 (rise)
 Ceiling, last falling edge through the     35.0 ns     32.4 ns     2.6 ns
 gate (0.27), both steps as placed (15.27
-and 14.39 + 0.60) and the mux (0.32), with
-the 5% late derate
+and 14.39 + 0.60) and the mux (0.32),
+with the 5% late derate
 =========================================  ==========  ==========  ==========
 
 Step 2 had 24 stages in run p4. There the project's clock check

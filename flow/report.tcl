@@ -16,7 +16,8 @@ if {$stage eq "place"} {
   load_clocked_stage $stage $::env(FUNC_SDC)
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $layer_adjustments {
+# Congestion with the capacity that the global route stage holds back
+foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 

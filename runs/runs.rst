@@ -104,6 +104,15 @@ p16    routed repair        -0.104 (C)   -0.31     n/a       3,612       0      
 h1     global route         -0.59        n/a       n/a       765 edges   not routed        n/a          ``12_one_lane_column.rst``
 h2     global route         n/a          n/a       n/a       491 edges   not routed        n/a          ``12_one_lane_column.rst``
 rr1    global route         n/a          n/a       n/a       2 edges     not routed        n/a          ``12_one_lane_column.rst``
+b      routed repair        -0.011 (C)   -0.01     +0.093 C  2 edges     0                 4.620        ``13_global_route_capacity.rst``
+e      routed repair        +0.030 (C)   0         +0.094 C  15 edges    0                 4.637        ``13_global_route_capacity.rst``
+d      routed repair        +0.044 (C)   0         +0.093 C  0           0                 4.619        ``13_global_route_capacity.rst``
+g1     routed repair        +0.048 (C)   0         +0.090 C  0           0                 4.618        ``13_global_route_capacity.rst``
+o2     routed repair        +0.045 (C)   0         +0.086 C  1 edge      0                 4.626        ``14_one_column_at_62.rst``
+o3     routed repair        +0.059 (C)   0         +0.094 C  4 edges     0                 4.632        ``14_one_column_at_62.rst``
+o5     routed repair        +0.069 (C)   0         +0.084 C  0           0                 4.634        ``14_one_column_at_62.rst``
+o4     routed repair        +0.050 (C)   0         +0.096 C  0           0                 4.634        ``14_one_column_at_62.rst``
+p17    routed repair        +0.050 (C)   0         +0.096 C  0           0                 4.634        ``14_one_column_at_62.rst``
 =====  ===================  ===========  ========  ========  ==========  ================  ===========  ===========================
 
 Synthesis slack (run LC) is by ideal clocks and fan-out wire estimates before
@@ -113,4 +122,7 @@ reads +0.09 ns and +0.10 ns at nominal capacitance. Hold of p1 is before the
 tree and its hold repair. Runs s1 to h2 are at the 61.9% outline of one lane
 column; their cell area and the figures marked n/a were not recorded. Run rr1
 ripped up and routed again the nets over p14's last edges, from p14's clock
-tree.
+tree. Runs b, e, d and g1 keep p14's placement and change only the capacity that
+global route holds back; o2 to o5 and p17 build the one-column plan at 61.9%
+again with g1's setting, and p17, a clean build at commit ``edbd11c``, is the
+flow's. Their overflow is the count after the repair at global route.

@@ -1,0 +1,80 @@
+One lane column at 62%, second pass
+===================================
+
+The one-column plan of ``12_one_lane_column.rst`` fitted the 62% core and
+routed clean (run p15), but left 362 gcell edges over capacity, a shift IR
+drop of 1.896% on VDD and a repair buffer behind a reset synchronizer's first
+stage, and was not kept. Since then global route keeps 0.05 of the capacity
+above Metal1 in place of 0.65 on Metal2 and 0.5 on Metal3
+(``13_global_route_capacity.rst``). The runs below build that plan again on
+the frozen RTL with the new capacity, and mend the two checks that failed.
+Each is a clean build of the flow through the routed repair on eight threads,
+followed by the project's checks (``make checks``).
+
+The plan
+--------
+
+* Die 3,231.90 x 2,154.60 um, core 3,191.52 x 2,109.24 um (558 rows), 61.9%
+  at the floorplan: the core is sized by the cell and macro area; neither the
+  macro plan's width (3,111.80 um) nor the store column's height binds.
+* Six lanes in one column of six rows, each strip along its tile's north edge,
+  498.9 um from the west column; tiles 351.5 um high. Strip rows are kept
+  free of cells for 40 um on each side of the strip only, so each row's logic
+  has about 1,000 um of width beside its strip.
+* The first placement fences each lane's logic below its strip, from 480 um
+  west to 250 um east of it. Fences of 70 and 400 um, and of 150 and 450 um,
+  held 109% and 101% of the lane's cells (``GPL-0301``); these give 79 to 83%.
+* Eight banks in facing pairs around 120 um pin channels, the pairs back to
+  back 24 um apart, the column 160 um from the east core edge. The east pins
+  stand beside the banks across that channel, with their buffers in a 30 um
+  strip at the core edge.
+* Each synchronizer's second stage is stitched right behind its first, so the
+  first stage's output drives only the second stage's data and scan pins.
+
+Runs
+----
+
+Slack is at the corners' scaled capacitance after the routed repair. IR drop
+is the shift workload at the workload itself, against 1.6%.
+
+=====  ======================================  =========  ==========  ========  ==============  ===========
+Run    Change                                  Edges      Slow setup  Router    Shift IR drop   clk skew,
+                                               first,     / fast      viol.     VDD / VSS       slow
+                                               after      hold (ns)
+                                               repair
+=====  ======================================  =========  ==========  ========  ==============  ===========
+o2     taps only on straps clear of macros     1, 1       +0.045 /    0         2.024% /        0.480 ns
+       at the edge (p16's rule)                           +0.086                2.114% (FAIL)
+o3     taps on the straps nearest the fifths   0, 4       +0.059 /    0         1.758% /        0.462 ns
+       of the core width, as in p14                       +0.094                1.732% (FAIL)
+o5     as o3, Metal5 straps 4.5 um, not 3      0, 0       +0.069 /    0         1.738% /        0.488 ns
+                                                          +0.084                1.717% (FAIL)
+o4     as o3, TopMetal1 straps 12 um, not 8    0, 0       +0.050 /    0         1.360% /        0.487 ns
+                                                          +0.096                1.332% (pass)
+=====  ======================================  =========  ==========  ========  ==============  ===========
+
+What they show:
+
+* p16's tap rule keeps taps off the straps that cross a macro at the edge. In
+  the one-column plan the top strip and the bank column reach the north edge,
+  so three of the north taps crowded together at x = 1,952, 2,232 and 3,072 um,
+  and the worst drop lay in the 960 um between the taps at 992 and 1,952 um
+  (o2, at (1,527, 1,546) um). A strap that crosses a macro at the edge still
+  feeds the rows below it, and the taps at the fifths (o3) took the drop to
+  1.758%, at the south-west of the west column (130, 472 um).
+* The drop is mostly along the straps from the taps: its mean was 14.5 mV of
+  the worst 21.1 mV in o3. Wider Metal5 straps, which spread the supply east
+  and west, moved the worst by 0.02 points (o5); wider TopMetal1 straps, which
+  carry it from the taps, by 0.4 (o4). TopMetal1 then takes 60% of its tracks
+  for the grid; signals use it for about 1% of their length.
+* All four routed with 0 router violations and met setup and hold. Global
+  route after the repair left 1, 4, 0 and 0 edges.
+* The synchronizer pairing gave every crossing a direct stage-to-stage
+  connection in all four (``PASS: 4 synchronizer bits connect their stages
+  directly``).
+* The skew over ``clk`` at the slow corner is 0.46 to 0.49 ns against the 0.5
+  ns limit, against 0.241 ns in p14. The three group trees are each held to
+  0.15 ns, and the balance between them leaves up to about 0.3 ns more in the
+  one-column plan.
+
+Run o4's plan is the flow's from commit to come; run p17 is its clean build.
