@@ -31,4 +31,8 @@ set eco_rounds 3
 
 # Repair at the corners' capacitance, as sign-off scales the kit's nominal rules
 set corner_capacitance {slow 1.12 fast 0.88}
-set corner_setup_margin 0.05
+# The setup margin of the repair at the corners' capacitance. With 0.05 ns, run p17
+# met setup by 0.050 ns here and missed it by 0.017 ns at sign-off, on a BIST data
+# net whose 1.2 ns slews behind sg13g2_inv_1 cells the two time differently; 0.15 ns
+# covers that gap with room.
+set corner_setup_margin 0.15
