@@ -4,7 +4,9 @@ Design review
 The plan was reviewed twice before design work, each time by readers who had
 only the requirements and the plan, and who worked concrete cases through it.
 The floorplan of two lane columns, which changed the architecture's lane
-array, was reviewed the same way once the plan derived it. Every finding below
+array, was reviewed the same way once the plan derived it, and so was the
+floorplan of one lane column that the flow uses now (findings G1 to G8,
+``runs/12_one_lane_column.rst`` and ``runs/14_one_column_at_62.rst``). Every finding below
 holds for the plan as it then stood. The fix is in the plan, the interface
 guide or the flow, and the last column names the test or run that covers it.
 "Open" means that the covering test or run does not exist yet, or that the

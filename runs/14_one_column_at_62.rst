@@ -77,4 +77,61 @@ What they show:
   0.15 ns, and the balance between them leaves up to about 0.3 ns more in the
   one-column plan.
 
-Run o4's plan is the flow's from commit to come; run p17 is its clean build.
+Run o4's plan is the flow's from commit ``edbd11c`` on, and run p17 is its
+clean build, equal to o4 in every figure above; its project checks
+(``make checks``) and netlist simulations (reset, BIST and scan shift) pass.
+
+Sign-off of p17 and the routed repair's margin
+----------------------------------------------
+
+``signoff run`` in full on p17 (commit ``edbd11c``) passed 28 items and
+failed two: ``record``, whose figures of p14 (die, core, wire length,
+excepted endpoints) the new outline changes, and ``slack``, on one path in
+the functional and BIST modes at the slow corner::
+
+    fail setup/func/slow_1p08V_125C: -0.01696 ns (at least 0), u_mbist.pattern_q$_DFF_P_/Q
+      to gen_lane[5].u_lane.u_sram.u_macro/A_BIST_DIN[0]; 6 of 38548 endpoints miss, by 0.09755 ns in all
+
+The flow's routed repair had met that path by 0.050 ns at the same scaled
+capacitance. The path runs from the BIST pattern register in the west column
+through a chain of ``sg13g2_inv_1`` cells that drive 145 to 200 fF of wire
+each, with slews of 1.1 to 1.3 ns, to the bottom lane's SRAM; on such stages
+the flow's delay calculation and sign-off's part by about 0.07 ns. Two
+repairs were tried on p17's routed design, each a clean rebuild of the routed
+repair stage:
+
+=====  ==============================================  ===========  ==========
+Run    Routed repair at the corners' capacitance        Slow setup   Router
+                                                        (flow, C)    violations
+=====  ==============================================  ===========  ==========
+o6     a slew limit of 0.8 ns (a tenth of the period)  not reached  168 left
+       before the timing repair
+o7     a setup margin of 0.15 ns in place of 0.05      +0.136 ns    0
+=====  ==============================================  ===========  ==========
+
+The slew limit reworked 840 nets, the router ended with 168 violations over
+the lane 2 SRAM, and extraction stopped on 28 shorts (``RCX-0577``); it was
+not kept. The wider margin resized the slow stages and is the flow's from
+commit ``21d763c`` on. Run p18 is the clean build at that commit, equal to
+o7.
+
+The review of the one-column plan
+---------------------------------
+
+``12_one_lane_column.rst`` lists the findings G1 to G8 of the review made
+before p16. For the adopted plan:
+
+* G1 (high), east pins beside the banks: taken; the pins stand beside the
+  banks across the 160 um channel, their buffers in a 30 um strip.
+* G2 (medium), lane fences over the sequencer's band: the fences end 250 um
+  east of the strips, 75 um short of the column's face strip. The fences hold
+  only for the first placement; the sequencer's place was not measured.
+* G3 (medium), taps over the bank column: the tap rule of p16 was run (o2) and
+  raised the drop; the taps stay at the fifths, and the 12 um straps meet the
+  limit with them.
+* G4 (medium), the block takes the whole drop budget: holds as before; the
+  chip budgets its drop to the taps (``doc/plan.rst``, IR drop budget).
+* G5, G6 (low), clock roots, clock pins and ``dm_*`` pins stated for the old
+  die: ``doc/plan.rst`` now gives them for p17.
+* G7, G8 (low): as in ``12_one_lane_column.rst``; the adopted outline is set
+  by the area bound, and ``doc/plan.rst`` gives the cell count.

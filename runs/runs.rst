@@ -113,6 +113,9 @@ o3     routed repair        +0.059 (C)   0         +0.094 C  4 edges     0      
 o5     routed repair        +0.069 (C)   0         +0.084 C  0           0                 4.634        ``14_one_column_at_62.rst``
 o4     routed repair        +0.050 (C)   0         +0.096 C  0           0                 4.634        ``14_one_column_at_62.rst``
 p17    routed repair        +0.050 (C)   0         +0.096 C  0           0                 4.634        ``14_one_column_at_62.rst``
+o6     detailed route       n/a          n/a       n/a       0           168               n/a          ``14_one_column_at_62.rst``
+o7     routed repair        +0.136 (C)   0         +0.096 C  0           0                 4.634        ``14_one_column_at_62.rst``
+p18    routed repair        +0.136 (C)   0         +0.096 C  0           0                 4.634        ``14_one_column_at_62.rst``
 =====  ===================  ===========  ========  ========  ==========  ================  ===========  ===========================
 
 Synthesis slack (run LC) is by ideal clocks and fan-out wire estimates before
@@ -124,5 +127,6 @@ column; their cell area and the figures marked n/a were not recorded. Run rr1
 ripped up and routed again the nets over p14's last edges, from p14's clock
 tree. Runs b, e, d and g1 keep p14's placement and change only the capacity that
 global route holds back; o2 to o5 and p17 build the one-column plan at 61.9%
-again with g1's setting, and p17, a clean build at commit ``edbd11c``, is the
+again with g1's setting; p17 is a clean build at commit ``edbd11c``, o6 and o7
+change its routed repair, and p18, a clean build at commit ``21d763c``, is the
 flow's. Their overflow is the count after the repair at global route.
