@@ -115,6 +115,24 @@ not kept. The wider margin resized the slow stages and is the flow's from
 commit ``21d763c`` on. Run p18 is the clean build at that commit, equal to
 o7.
 
+Sign-off of p18
+---------------
+
+``signoff run`` in full on p18 passed ``slack`` (84 of 84 items) but failed
+``electrical`` on one net at the slow corner in every mode::
+
+    fail slew/func/slow_1p08V_125C: 2 pins over; worst _174763_/A1 2.578 ns (at most 2.507),
+      _154243_/Y 2.573 ns (at most 2.507)
+
+The driver is an ``sg13g2_a22oi_1`` at (439.7, 1,043.3) um in the capture
+channel, and its one load an ``sg13g2_o21ai_1`` at (420.5, 790.0) um below the
+lower capture SRAM, so the wire runs about 250 um round or over the macro.
+The flow's routed repair, whose slew limit is 1.8 ns, did not count this net
+over it. Run o8 added a repair of slews and loads after the corner repair: it
+buffered 23 nets and resized 68 cells, left two SRAM data pins at 0.62 ns
+against 0.60 ns, and took the slow corner to -0.249 ns, since no timing
+repair followed it; it was not kept. The miss stands in ``signoff/pending``.
+
 The review of the one-column plan
 ---------------------------------
 
