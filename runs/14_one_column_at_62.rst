@@ -127,11 +127,16 @@ Sign-off of p18
 The driver is an ``sg13g2_a22oi_1`` at (439.7, 1,043.3) um in the capture
 channel, and its one load an ``sg13g2_o21ai_1`` at (420.5, 790.0) um below the
 lower capture SRAM, so the wire runs about 250 um round or over the macro.
-The flow's routed repair, whose slew limit is 1.8 ns, did not count this net
-over it. Run o8 added a repair of slews and loads after the corner repair: it
-buffered 23 nets and resized 68 cells, left two SRAM data pins at 0.62 ns
-against 0.60 ns, and took the slow corner to -0.249 ns, since no timing
-repair followed it; it was not kept. The miss stands in ``signoff/pending``.
+The flow's own timing of the routed design, with the slow corner's scaled
+extraction, reads 2.547 ns on that pin and 198 fF on the net, over the flow's
+1.8 ns limit, yet its repairs leave the net as it is. Run o8 added a repair
+of slews and loads after the corner repair: it buffered 23 nets and resized
+68 cells, left two SRAM data pins at 0.62 ns against 0.60 ns, and took the
+slow corner to -0.249 ns, since no timing repair followed it. Run o9 set a
+1.2 ns limit and repaired slews before the corner's timing repair: it mended
+129 nets (116 cells resized, 15 buffers) with 0 router violations and +0.122
+ns at the slow corner, but left this net unchanged. Neither was kept, the
+cause is not found, and the miss stands in ``signoff/pending``.
 
 The review of the one-column plan
 ---------------------------------

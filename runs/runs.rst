@@ -117,6 +117,7 @@ o6     detailed route       n/a          n/a       n/a       0           168    
 o7     routed repair        +0.136 (C)   0         +0.096 C  0           0                 4.634        ``14_one_column_at_62.rst``
 p18    routed repair        +0.136 (C)   0         +0.096 C  0           0                 4.634        ``14_one_column_at_62.rst``
 o8     routed repair        -0.249 (C)   n/a       +0.096 C  0           0                 n/a          ``14_one_column_at_62.rst``
+o9     routed repair        +0.122 (C)   n/a       +0.094 C  0           0                 n/a          ``14_one_column_at_62.rst``
 =====  ===================  ===========  ========  ========  ==========  ================  ===========  ===========================
 
 Synthesis slack (run LC) is by ideal clocks and fan-out wire estimates before
