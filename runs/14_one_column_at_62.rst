@@ -118,8 +118,13 @@ o7.
 Sign-off of p18
 ---------------
 
-``signoff run`` in full on p18 passed ``slack`` (84 of 84 items) but failed
-``electrical`` on one net at the slow corner in every mode::
+``signoff run --record`` in full on p18 (commit ``21d763c``, 42 minutes)
+ended in SIGNOFF FAIL: 28 checks passed, DRC and LVS among them, the two
+goals were open, and ``electrical`` failed on one net at the slow corner in
+every mode. ``slack`` passed all 84 items, but the worst setup slack at the
+slow corner is +0.0004 ns, on the same BIST data path as in p17, which the
+flow's routed repair reads at +0.136 ns: the gap between the two on that path
+is about 0.135 ns, not the 0.067 ns that p17 showed. The electrical miss::
 
     fail slew/func/slow_1p08V_125C: 2 pins over; worst _174763_/A1 2.578 ns (at most 2.507),
       _154243_/Y 2.573 ns (at most 2.507)
