@@ -10,44 +10,54 @@ ID. It is one flat block, `peq`, in IHP SG13G2 at 125 MHz, with six RLS lanes,
 
 ![Routed layout](runs/final.png)
 
-The design is **not signed off**: `signoff run` in full ends in SIGNOFF
-OPEN (29 checks pass; the two locked throughput goals are open). The block is
-routed at full size with no router violation, meets setup and hold in all four
-modes at every corner with the kit's own Liberty files, passes DRC and LVS, and
-is proved equal to the RTL. The layout figures below come from run p14, a
-clean build of the flow at commit `0be8bdc`, and the sign-off figures from
-`signoff run` in full on p14 at the same commit
-(`runs/11_kit_liberty_and_corner_repair.rst`); a row that names another run
-says so. Sign-off now reads the kit's Liberty files, as synthesis and the flow
-do, in place of the open flow platform's older copies, and the flow's routed
-repair ends with a repair at the corners' scaled capacitance, which took the
-slow corner from -0.113 ns to +0.057 ns at sign-off. `make ci` at commit
-`21f4b71` rebuilt the flow from an empty folder with the same results (slow
-setup +0.030 ns and fast hold +0.094 ns at the corners' capacitance, 2 gcell
-edges over capacity, 0 router violations) in 14 minutes; the flow has not
-changed since `0be8bdc`. The later commits change documents and
-`signoff/pending` only. Every miss stands in
+The design is **not signed off**: `signoff run` in full on p18 ends in
+SIGNOFF FAIL. 28 checks pass, the two locked throughput goals are open, and
+`electrical` fails on one net's slew at the slow corner; that miss is now
+listed in `signoff/pending`, and `signoff run --only electrical` then reads
+`electrical` as open, so every item that failed in the full run now stands
+in `signoff/pending`.
+The block is routed at full size on a 1.5:1 die at 61.9% starting
+utilization, with no global route overflow and no router violation, meets
+setup and hold in all four modes at every corner with the kit's own Liberty
+files, passes DRC and LVS, and is proved equal to the RTL. The layout figures
+below come from run p18, a clean build of the flow at commit `21d763c`,
+and the sign-off figures from `signoff run` in full on p18 at the same commit
+(`runs/14_one_column_at_62.rst`; `runs/signoff.csv` holds its figures,
+written by `signoff run --record`); a row that names another run says so.
+
+Since run p14 (52.4%, two lane columns), global route holds back 0.05 of the
+capacity above Metal1 in place of 0.65 on Metal2 and 0.5 on Metal3, and ends
+on no edge over capacity (run g1, `runs/13_global_route_capacity.rst`); the
+lanes stand in one column of six rows, the store's bank pairs back to back,
+and the TopMetal1 straps are 12 um wide, which fits the 62% core and keeps the
+shift IR drop under its limit (runs o2 to o5, p17); and the routed repair at
+the corners' capacitance keeps 0.15 ns of setup margin, since p17 met by 0.050
+ns in the flow and missed by 0.017 ns at sign-off on one BIST data net. One
+net remains over the slew limit at sign-off's slow corner.
+`make ci` at commit `21d763c` rebuilt the flow from an empty folder with
+the same results in 18 minutes; the later commits change documents, `runs/`
+and `signoff/pending` only. Every miss stands in
 `signoff/pending` with its figure and cause.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.0 ns at 1.08 V, 125 C, with 5% OCV and 3% uncertainty | setup slack +0.057 ns at sign-off, with the kit's Liberty and 1.12 times the nominal capacitance (+0.030 ns in the flow's routed repair at the same capacitance, +0.09 ns at nominal) | p14 |
-| Hold | met at both corners | hold slack +0.091 ns at sign-off (+0.094 ns fast in the flow, at 0.88 times the capacitance) | p14 |
-| Cells | about 110,000 | 146,880 synthesized at 6 lanes (218,242 at 12) | p14, runs/01_lane_count.rst |
+| Core clock | 8.0 ns at 1.08 V, 125 C, with 5% OCV and 3% uncertainty | setup slack +0.0004 ns at sign-off, with the kit's Liberty and 1.12 times the nominal capacitance (+0.136 ns in the flow's routed repair at the same capacitance) | p18 |
+| Hold | met at both corners | hold slack +0.087 ns at sign-off (+0.096 ns fast in the flow, at 0.88 times the capacitance) | p18 |
+| Cells | about 110,000 | 146,880 synthesized at 6 lanes (218,242 at 12) | p18, runs/01_lane_count.rst |
 | Cycles a symbol | 1,152 / LANES + 24 (216 at 6 lanes); locked goal 120 | 212 at 6 lanes; 116 at 12 lanes in the unit testbench | bench run `test=workload` |
 | Cycles a 128-symbol burst | locked goal 15,999 | 27,187 at 6 lanes; 14,829 at 12 lanes in the unit testbench | bench run `test=workload` |
 | Taps against the model | bit for bit | bit for bit on every recorded burst | bench run `test=cases` |
-| Bench and mutants | BENCH PASS; 26 of 30 and 14 of 20 mutants caught | BENCH PASS in all 9 runs; 28 of 30 and 18 of 20 (one more proved equivalent) | sign-off of p14 |
-| Outline | 1.5:1 at 62% starting utilization | die 3,509.73 x 2,339.82 um; 52.4% at the floorplan, 56.9% placed (open) | p14, runs/05_full_utilization.rst |
-| Scan | 24 chains within ten flops, three groups of eight | 24 chains of 750 to 751 flops, groups of 6,002, 6,002 and 6,001, one lockup latch | p14, `make check` |
-| Routing | no overflow, no router violation | global route overflow on 2 gcell edges (open), 0 router violations; antennas, routing, DRC and LVS pass at sign-off | p14, runs/08_clock_skew_and_overflow.rst |
-| Equivalence | routed netlist equal to the RTL | proved by sign-off, and in two steps through the synthesis netlist in `make ci` | p14 |
-| Clock trees | insertion at most 3.0 ns, skew at most 0.5 ns a domain | clk: insertion at most 2.721 ns slow and 1.152 ns fast; skew 0.241 ns slow and 0.176 ns fast. hclk: insertion at most 1.375 ns, skew 0.053 ns slow and 0.014 ns fast (capacitance scaled as at sign-off) | p14, `make checks` |
-| Shift stagger | group edges at least 5 ns apart at the flops | at least 12.097 ns slow and 5.186 ns fast | p14, `make checks` |
-| Static IR drop | 1.6% at the workload (2% at 1.25 times) | functional 1.186% VDD and 1.235% VSS at sign-off; shift workload 1.355% VDD and 1.388% VSS, 1.694% and 1.735% at 1.25 times (`make checks`) | p14 |
-| Hold buffers | under 2% of cell area | 1.180% (2,207 cells, 30,166 um2) | p14, `make checks` |
-| Power | no limit; reported | 191.2 mW at sign-off (functional workload) | p14 |
-| DRC, LVS, sign-off | SIGNOFF PASS | DRC (590 rules) and LVS pass; SIGNOFF OPEN, with only the goals open | p14 |
+| Bench and mutants | BENCH PASS; 26 of 30 and 14 of 20 mutants caught | BENCH PASS in all 9 runs; 28 of 30 and 18 of 20 (one more proved equivalent) | sign-off of p18 |
+| Outline | 1.5:1 at 62% starting utilization | die 3,231.90 x 2,154.60 um; 61.9% at the floorplan, 67.3% placed | p18, `make check` |
+| Scan | 24 chains within ten flops, three groups of eight | 24 chains of 750 to 751 flops, groups of 6,002, 6,002 and 6,001, one lockup latch | p18, `make check` |
+| Routing | no overflow, no router violation | global route: 0 gcell edges over capacity; 0 router violations; antennas, routing, DRC and LVS pass at sign-off | p18 |
+| Equivalence | routed netlist equal to the RTL | proved by sign-off, and in two steps through the synthesis netlist in `make ci` | p18 |
+| Clock trees | insertion at most 3.0 ns, skew at most 0.5 ns a domain | clk: insertion at most 2.738 ns slow and 1.101 ns fast; skew 0.487 ns slow and 0.161 ns fast. hclk: insertion at most 1.111 ns, skew 0.027 ns slow and 0.009 ns fast (capacitance scaled as at sign-off) | p18, `make checks` |
+| Shift stagger | group edges at least 5 ns apart at the flops | at least 12.787 ns slow and 5.442 ns fast | p18, `make checks` |
+| Static IR drop | 1.6% at the workload (2% at 1.25 times) | functional 1.15% VDD and 1.10% VSS at sign-off; shift workload 1.360% VDD and 1.333% VSS, 1.700% and 1.666% at 1.25 times (`make checks`) | p18 |
+| Hold buffers | under 2% of cell area | 1.751% (3,261 cells, 44,741 um2) | p18, `make checks` |
+| Power | no limit; reported | 193.2 mW at sign-off (functional workload) | p18 |
+| DRC, LVS, sign-off | SIGNOFF PASS | DRC and LVS pass; SIGNOFF FAIL: `electrical` (one net's slew, since listed) and the goals (open) | p18 |
 
 ## Status
 
@@ -55,21 +65,14 @@ Closed: the specification (`doc/plan.rst`) with its floorplan, budgets and
 clocking, the interface guide, the bit-accurate model, the full RTL, the
 self-checking testbench and its mutants, the constraints of the four modes,
 and the flow at full size through detailed routing, a routed timing repair,
-GDS and the hand-off views. The scan shift, four-state reset and memory BIST
-simulations pass on the routed netlist of p14, as do the project's IR,
-crossing, hold-buffer and clock checks. Sign-off times the block with the
-kit's own Liberty files, and the routed repair closes setup and hold at the
-capacitance that sign-off gives each corner; the clock check and the hand-off
-timing views scale the extraction alike. The clock skew over `clk` meets its
-limit since the trees were held to 0.15 ns each (0.236 ns in p13, 0.521 ns in
-p12), and the scan test of the bench catches a stopped group shift clock (mutant 11
-of p12) and a stopped group 0 shift clock (a copy of the RTL).
-
-Sign-off's `faults` item gives each of the project's own checks (crossings,
-hold-buffer area, floorplan and scan, flow gate, capacitance scaling, reset
-synchronizers, BIST enables, chains) a bad input and passed 8 of 8 on the
-build of p14 (`signoff run --only faults`, at commit `21f4b71`); the full
-sign-off of p14 ran before that item existed.
+GDS and the hand-off views (`make handoff` was not run on p18). The outline meets the 62% starting utilization,
+and global route ends with no gcell edge over capacity. The scan shift,
+four-state reset and memory BIST simulations pass on the routed netlist of
+p18, as do the project's IR, crossing, hold-buffer and clock checks. Sign-off
+times the block with the kit's own Liberty files, and the routed repair closes
+setup and hold at the capacitance that sign-off gives each corner. Sign-off's
+`faults` item gives each of the project's own checks a bad input, nine in
+all, and each fails on it.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -79,38 +82,24 @@ Open, each with its figure in `signoff/pending`:
   design has 6, set from the cell count as the requirements ask, where the
   required rate is 216 cycles a symbol. The locked limits misstate the
   requirement at 6 lanes and stay listed.
-- Starting utilization (`floorplan_utilization`): 52.4% at the floorplan and
-  56.9% placed against 62%. The store column's four facing pairs set the core
-  height. Three plans at 61.9% missed it: two with two lane columns
-  overflowed global route on 5,354 and 2,279 gcell edges (runs p8 and c1,
-  `runs/09_pin_channels_and_outline.rst`), and one with a single lane column
-  and the bank pairs back to back routed with 0 router violations and met
-  timing (run p15, +0.021 ns slow), but left 362 edges over capacity, a shift
-  IR drop of 1.896% on VDD and a buffer behind a reset synchronizer's first
-  stage; the fixes for those gave a new placement draw at -0.104 ns with
-  3,612 edges (run p16, `runs/12_one_lane_column.rst`). The flow stays at the
-  52.4% outline.
-- Global route overflow (`flow_overflow`): 2 gcell edges in runs p13 and p14 (18 in
-  p12), one Metal2 track each beside the lowest bank pair's channel, which the
-  detailed router clears. The count follows the placement seed
-  (`runs/08_clock_skew_and_overflow.rst`); fourteen floorplan and placement
-  variants, each over three seeds, left between 1 and 2,648 edges and none
-  removed it or beat the committed floorplan on its seed. More router rounds
-  left the same 2 edges, and moving the cells out of the gcells around them
-  raised the count on every seed (`runs/09_pin_channels_and_outline.rst`).
-  Four rounds of ripping up and routing again the 33 nets over the last edges
-  left the same 2 (run rr1, `runs/12_one_lane_column.rst`). What is left runs along the face
-  of the bank column, where the read data of all eight banks meet at one
-  multiplexer.
+- One net over the slew limit at the slow corner
+  (`peq:electrical:slew/MODE/slow_1p08V_125C`, a row for each mode): 2.578 ns against 2.507 ns at
+  sign-off, an `sg13g2_a22oi_1` in the capture channel whose net takes about
+  200 fF of wire round the lower capture SRAM. The flow's repairs leave it
+  although its own timing reads 2.547 ns there; a slew repair after the
+  corner repair broke setup (run o8), and a 1.2 ns limit before it mended 129
+  other nets but not this one (run o9, `runs/14_one_column_at_62.rst`). The
+  cause is not found.
 
 Known weaknesses of the verification:
 
-- Four mutants survive in the sign-off of p14. Mutant 15 (the stagger gate's
+- Four mutants survive in the sign-off of p18. Mutant 15 (the stagger gate's
   test enable held at the shift mux select) changes nothing that the bench can
-  see, since both nets are `scan_en` in every mode. Mutants 6 and 104 (a capture-full term of the
-  BIST drain wait, and the gain unit's accept condition for `pshift`) change
-  no reachable output. Mutant 90 (a lane's `start_in` without reset) differs
-  only before the first start after a reset that the interface forbids.
+  see, since both nets are `scan_en` in every mode. Mutants 6 and 104 (a
+  capture-full term of the BIST drain wait, and the gain unit's accept
+  condition for `pshift`) change no reachable output. Mutant 90 (a lane's
+  `start_in` without reset) differs only before the first start after a reset
+  that the interface forbids.
 - The RTL of the gain unit reads `lane_word` and `shift` past their ends
   (`rtl/peq_gain.sv` lines 449 and 494), which gives x in simulation. The
   equivalence proof therefore lets an x of the RTL take any value.
@@ -128,12 +117,23 @@ Known weaknesses of the verification:
   flow's last routed repair, the clock check and the hand-off views scale its
   capacitance by 1.12 at the slow corner and 0.88 at the fast one, and leave
   the resistance as it is. The repairs before routing estimate the wires at
-  nominal values, so in p14 the last routed repair found 63 endpoints short of
-  its 0.05 ns setup margin (worst -0.174 ns), resized 253 cells for setup and
-  added 128 hold buffers, and routed 947 nets again.
+  nominal values.
+- The flow's timing and sign-off's part on stages with slow edges. In p17 a
+  BIST data path (`u_mbist.pattern_q` to a lane SRAM's `A_BIST_DIN[0]`),
+  through `sg13g2_inv_1` cells with 1.2 ns slews, met setup by 0.050 ns in the
+  flow and missed by 0.017 ns at sign-off. With 0.15 ns of margin in the
+  routed repair, p18 meets it by +0.136 ns in the flow and by only +0.0004 ns
+  at sign-off, so the gap on that path is about 0.135 ns, and the slow
+  corner's setup has no margin at sign-off. No check bounds the gap
+  elsewhere (`runs/14_one_column_at_62.rst`).
+- The skew over `clk` at the slow corner is 0.487 ns against the 0.5 ns
+  limit in p18 (0.241 ns in p14): the three group trees are balanced to each
+  other only by their mean arrivals, and the one-column plan spreads each
+  group's flops further.
 - The sign-off comparison of the synthesized netlist with the RTL is not a
-  full proof: 1,435 of 58,862 compare points rest on 20,000 random cycles
-  (sign-off of p14). The routed netlist is proved equal to the synthesized one.
+  full proof: 1,202 of 58,862 compare points rest on 20,000 random cycles
+  (sign-off of p18). The routed netlist is proved equal to the synthesized
+  one.
 - The locked throughput goals are stated for 12 lanes. The design has 6,
   chosen from the cell count, so those two goals stay open.
 
@@ -141,8 +141,8 @@ Known weaknesses of the verification:
 
 The RTL is frozen at commit `54413ff`, the last change to `rtl/`. The outline
 is fixed from its synthesis: 146,880 cells of 2.090 mm2 and 16 SRAMs of 2.080
-mm2 (4.170 mm2), which give a die of 3,509.73 x 2,339.82 um at 52.4%
-starting utilization, bound by the store column's height (`doc/plan.rst`, Die
+mm2 (4.170 mm2), which give a die of 3,231.90 x 2,154.60 um at 61.9%
+starting utilization, set by the cell and macro area (`doc/plan.rst`, Die
 size). From here on an RTL change needs a reason from a report, a review or a
 failing test, written in its commit. `runs/07_first_signoff.rst` records the
 freeze with the sign-off run that preceded it.
