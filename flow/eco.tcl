@@ -33,14 +33,77 @@ proc read_corner_parasitics {name} {
 }
 read_corner_parasitics corner_repair_before
 
-# Note each cell's master and place, to find the nets that the repair touches
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+# Note each cell's master and place, to find the nets that a repair touches
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $states
+}
+
+# Rip up the wires of each net on a changed or new cell, and route those nets again
+proc route_changes {before what congestion_report} {
+  global route_iterations build
+  set touched [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set state [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $state} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  puts "Nets rerouted after $what: [dict size $touched]"
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+  detailed_route -output_drc $build/eco_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+}
+
+# Pins over the flow's slew limit, from the timer's own report
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set lines [split [sta::redirect_string_end] "\n"]
+  set pins {}
+  foreach line $lines {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[regexp {VIOLATED} $line]} {
+      error "slew report line not understood: $line"
+    }
+  }
+  return $pins
+}
+
+# Buffer a net at its driver
+proc buffer_at_driver {name} {
+  global slew_mend_buffer
+  set net [get_nets $name]
+  set drivers [get_pins -of_objects $net -filter "direction==output"]
+  if {[llength $drivers] != 1} {
+    error "net $name has [llength $drivers] driving cell pins"
+  }
+  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $drivers]]]
+  set box [$inst getBBox]
+  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  insert_buffer -net $name -buffer_cell $slew_mend_buffer -location [list $x $y] \
+    -buffer_name slew_mend -net_name slew_mend
+  puts "Buffered $name at its driver [get_full_name $drivers] ($x, $y)"
 }
 
 # Size and buffer with the fill lifted, then fill again
+set before [cell_states]
 global_route -start_incremental
 remove_fillers
 repair_timing -setup -setup_margin $corner_setup_margin
@@ -49,31 +112,39 @@ detailed_placement
 filler_placement $fill_cells
 global_connect
 check_placement
-
-# Rip up the wires of each net on a changed or new cell, and route those nets again
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set state [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $state} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-puts "Nets rerouted after the corner repair: [dict size $touched]"
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental -allow_congestion -congestion_report_file $build/corner_repair_congestion.rpt
-detailed_route -output_drc $build/eco_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+route_changes $before "the corner repair" $build/corner_repair_congestion.rpt
 read_corner_parasitics corner_repair_after
+
+# Buffer at its driver each net that is left over the flow's slew limit at the
+# corners' capacitance, and route it again. The repairs above read such a net by
+# their own estimate of its wire, and the router may reroute a net that no repair
+# touched: in run p18 the corner repair's routing took the net of an sg13g2_a22oi_1 in
+# the capture channel from 51 fF to 195 fF, 825 um of wire round the lower capture
+# SRAM for a 270 um span, which read 2.55 ns here and 2.578 ns at sign-off, over the
+# cell's 2.507 ns limit.
+for {set round 1} {$round <= $slew_mend_rounds} {incr round} {
+  set nets [dict create]
+  foreach pin [slew_violators] {
+    dict set nets [get_full_name [get_nets -of_objects [get_pins $pin]]] 1
+  }
+  puts "Nets over the slew limit, round $round: [dict size $nets]"
+  if {[dict size $nets] == 0} {
+    break
+  }
+  set before [cell_states]
+  global_route -start_incremental
+  remove_fillers
+  foreach name [dict keys $nets] {
+    buffer_at_driver $name
+  }
+  detailed_placement
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+  route_changes $before "slew mend round $round" $build/slew_mend_congestion.rpt
+  read_corner_parasitics slew_mend_after
+}
+puts "Pins over the slew limit at the end: [llength [slew_violators]]"
 
 # Count what the router could not mend
 set drc_report $build/eco_drc.rpt

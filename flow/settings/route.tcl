@@ -36,3 +36,6 @@ set corner_capacitance {slow 1.12 fast 0.88}
 # net whose 1.2 ns slews behind sg13g2_inv_1 cells the two time differently; 0.15 ns
 # covers that gap with room.
 set corner_setup_margin 0.15
+# Buffer put at the driver of a routed net over the slew limit
+set slew_mend_buffer sg13g2_buf_4
+set slew_mend_rounds 3
