@@ -33,9 +33,14 @@ set eco_rounds 3
 set corner_capacitance {slow 1.12 fast 0.88}
 # The setup margin of the repair at the corners' capacitance. With 0.05 ns, run p17
 # met setup by 0.050 ns here and missed it by 0.017 ns at sign-off, on a BIST data
-# net whose 1.2 ns slews behind sg13g2_inv_1 cells the two time differently; 0.15 ns
-# covers that gap with room.
-set corner_setup_margin 0.15
+# net whose 1.2 ns slews behind sg13g2_inv_1 cells the two time differently. With
+# 0.15 ns, run p19 met by 0.136 ns here and by 0.0004 ns at sign-off on that path,
+# which the repair read at +0.188 ns and so left as it was: sign-off read 0.236 ns
+# more on it, most of it at stages behind slow edges. With 0.35 ns the repair
+# resizes that path to +1.5 ns here, the worst slack here stays at +0.141 ns (SRAM
+# read paths, which sizing cannot shorten), and sign-off's worst setup slack is
+# +0.119 ns (run o10, runs/15_routed_slew_and_margin.rst).
+set corner_setup_margin 0.35
 # Buffer put at the driver of a routed net over the slew limit
 set slew_mend_buffer sg13g2_buf_4
 set slew_mend_rounds 3
