@@ -118,6 +118,10 @@ o7     routed repair        +0.136 (C)   0         +0.096 C  0           0      
 p18    routed repair        +0.136 (C)   0         +0.096 C  0           0                 4.634        ``14_one_column_at_62.rst``
 o8     routed repair        -0.249 (C)   n/a       +0.096 C  0           0                 n/a          ``14_one_column_at_62.rst``
 o9     routed repair        +0.122 (C)   n/a       +0.094 C  0           0                 n/a          ``14_one_column_at_62.rst``
+p19    routed repair        +0.136 (C)   0         +0.096 C  0           0                 4.634        ``15_routed_slew_and_margin.rst``
+o10    routed repair        +0.141 (C)   0         +0.096 C  0           0                 4.634        ``15_routed_slew_and_margin.rst``
+o11    routed repair        +0.084 (C)   0         +0.092 C  0           0                 4.635        ``15_routed_slew_and_margin.rst``
+p20    routed repair        +0.141 (C)   0         +0.096 C  0           0                 4.634        ``15_routed_slew_and_margin.rst``
 =====  ===================  ===========  ========  ========  ==========  ================  ===========  ===========================
 
 Synthesis slack (run LC) is by ideal clocks and fan-out wire estimates before
@@ -131,4 +135,6 @@ tree. Runs b, e, d and g1 keep p14's placement and change only the capacity that
 global route holds back; o2 to o5 and p17 build the one-column plan at 61.9%
 again with g1's setting; p17 is a clean build at commit ``edbd11c``, o6 and o7
 change its routed repair, and p18, a clean build at commit ``21d763c``, is the
-flow's. Their overflow is the count after the repair at global route.
+flow's then. p19 adds the routed slew mend to p18's routed repair, o10 and
+o11 change p19's routed repair, and p20, from p19's checkpoints, is the flow
+at the margin of o10. Their overflow is the count after the repair at global route.
