@@ -849,7 +849,11 @@ carries copies of an older revision, whose standard cells are faster: on the
 routed layout of run p13 they read 0.3 ns less delay on a lane's side multiplier
 path. Wires are extracted with the kit's nominal rules. Sign-off times the slow
 corner with 1.12 times their capacitance and the fast corner with 0.88 times,
-and the flow's last routed repair aims at the same corners.
+and the flow's last routed repair aims at the same corners. That repair asks
+0.35 ns of setup margin, because sign-off reads up to about 0.24 ns more delay
+than the flow on paths whose stages drive slow edges (1.1 to 1.25 ns), and it
+buffers every net that its own routing leaves over the flow's 1.8 ns slew
+limit (run p20, ``runs/15_routed_slew_and_margin.rst``).
 
 SRAM reads
 ~~~~~~~~~~

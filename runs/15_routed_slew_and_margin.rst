@@ -105,3 +105,13 @@ The worst setup slack at sign-off is +0.119 ns and hold +0.087 ns. Power is
 give the same clock, stagger, IR and hold-buffer figures as p18, since the
 tree and the placement are unchanged, and the reset, BIST and shift
 simulations of the routed netlist and the two-step equivalence pass.
+
+Hand-off views of p20
+---------------------
+
+``make handoff`` wrote the GDS, abstract LEF, netlist, SPEF, the mode
+constraints, the chain description and a Liberty view for each corner, each
+corner in a session of its own. A trial that read the constraints without the
+ports' driving cells gave Liberty views identical to these at both corners,
+so the timing model does not count the drivers into its arcs. It was not
+kept.
