@@ -66,68 +66,24 @@ report_worst_slack -min
 # Buffers after an early root mux delay its whole tree until its mean arrival at the
 # flops is within the tolerance of the latest group's. Arrivals are taken with the
 # test clock held off, as in functional mode.
-proc group_latencies {roots} {
-  set sums [dict create]
-  set counts [dict create]
-  foreach root $roots {
-    dict set sums $root 0.0
-    dict set counts $root 0
-  }
-  foreach pin [all_registers -clock_pins] {
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-    if {$path eq "NULL"} {
-      continue
-    }
-    foreach step [$path pins] {
-      if {[regexp {^u_clocks\.u_root_mux_(\w+)\.u_cell/X$} [get_full_name $step] -> root]} {
-        if {$root in $roots && ![string match RM_* [[[$pin instance] liberty_cell] name]]} {
-          dict incr counts $root
-          dict set sums $root [expr {[dict get $sums $root] + [$path arrival] * 1e9}]
-        }
-        break
-      }
-    }
-  }
-  set means [dict create]
-  foreach root $roots {
-    if {[dict get $counts $root] == 0} {
-      error "no flop is clocked through the root mux of $root"
-    }
-    dict set means $root [expr {[dict get $sums $root] / [dict get $counts $root]}]
-  }
-  return $means
-}
-
-proc report_group_latencies {means} {
-  set line "Group latency at the flops (slow, estimated):"
-  dict for {root mean} $means {
-    append line [format " %s %.3f ns" $root $mean]
-  }
-  puts $line
-}
-
+source flow/clock_balance.tcl
 set_case_analysis 0 [get_ports test_mode]
 set means [group_latencies $clock_balance_roots]
-report_group_latencies $means
+report_group_latencies $means "slow, estimated"
 set latest [tcl::mathfunc::max {*}[dict values $means]]
 set added 0
 foreach root $clock_balance_roots {
-  set mux [$block findInst u_clocks.u_root_mux_$root.u_cell]
   set count 0
   while {$latest - [dict get $means $root] > $clock_balance_tolerance} {
     if {$count == $clock_balance_max} {
       error "the tree of $root stays [format %.3f [expr {$latest - [dict get $means $root]}]] ns early after $count buffers"
     }
-    set net [[$mux findITerm $clock_root_pin] getNet]
-    set origin [$mux getOrigin]
-    set location [list [expr {[lindex $origin 0] / 1000.0}] [expr {[lindex $origin 1] / 1000.0}]]
-    insert_buffer -net [$net getName] -buffer_cell $clock_balance_cell -location $location \
-      -buffer_name clock_balance_${root}_ -net_name clock_balance_${root}_
+    delay_group $root
     incr count
     incr added
     estimate_parasitics -placement
     set means [group_latencies $clock_balance_roots]
-    report_group_latencies $means
+    report_group_latencies $means "slow, estimated"
   }
   puts "Root $root: $count balance buffers"
 }

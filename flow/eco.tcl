@@ -3,6 +3,7 @@
 source flow/stage.tcl
 source flow/settings/place.tcl
 source flow/settings/route.tcl
+source flow/settings/cts.tcl
 load_clocked_stage route
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $place_dont_use
@@ -12,13 +13,9 @@ extract_parasitics -ext_model_file $rcx_rules -for_timing
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair the last misses on the routed design. The layout tool's own command does the
-# rounds of repair, routing and extraction, so it comes from the tool layer.
-source $::env(ROUTE_REPAIR_HOOK)
-
-# Repair again at the corners' own capacitance. Sign-off times the slow corner with
-# 1.12 times the capacitance of the kit's nominal rules and the fast corner with 0.88
-# times, where the repair above sees the nominal extraction at both.
+# Extract, and give each corner its own capacitance. Sign-off times the slow corner
+# with 1.12 times the capacitance of the kit's nominal rules and the fast corner with
+# 0.88 times, where the routed repair's own extraction is nominal at both.
 proc read_corner_parasitics {name} {
   global build rcx_rules corner_capacitance
   extract_parasitics -ext_model_file $rcx_rules
@@ -31,7 +28,6 @@ proc read_corner_parasitics {name} {
   report_worst_slack -min
   report_tns
 }
-read_corner_parasitics corner_repair_before
 
 # Note each cell's master and place, to find the nets that a repair touches
 proc cell_states {} {
@@ -68,6 +64,81 @@ proc route_changes {before what congestion_report} {
   global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
   detailed_route -output_drc $build/eco_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 }
+
+# Balance the group trees of clk again on the routed wires. The tree stage balances
+# them by estimated wires, and routing moves them apart: in run p20 group 2 reached
+# the flops 0.28 ns after group 0 and 0.24 ns after group 1 at the slow corner, for
+# 0.487 ns of skew over clk against the limit of 0.5 ns. Group 2's root mux, which
+# had no balance buffer, drove its tree's first wire itself, and a buffer beside it
+# made that tree 0.19 ns faster (run c1), so each root first gets one. A buffer is
+# then added to a group only while it is early by more than about half a buffer's
+# delay, which the tolerance states.
+proc balance_round {roots what} {
+  global build fill_cells
+  set before [cell_states]
+  global_route -start_incremental
+  remove_fillers
+  foreach root $roots {
+    delay_group $root
+    puts "$what: one more balance buffer on $root"
+  }
+  detailed_placement
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+  route_changes $before $what $build/clock_balance_congestion.rpt
+  read_corner_parasitics clock_balance_after
+}
+source flow/clock_balance.tcl
+read_corner_parasitics clock_balance_before
+set_case_analysis 0 [get_ports test_mode]
+set bare {}
+foreach root $clock_balance_roots {
+  set mux [[ord::get_db_block] findInst u_clocks.u_root_mux_$root.u_cell]
+  set buffered 0
+  foreach iterm [[[$mux findITerm $clock_root_pin] getNet] getITerms] {
+    if {[string match clock_balance_* [[$iterm getInst] getName]]} {
+      set buffered 1
+    }
+  }
+  if {!$buffered} {
+    lappend bare $root
+  }
+}
+report_group_latencies [group_latencies $clock_balance_roots] "slow, extracted"
+if {[llength $bare] > 0} {
+  balance_round $bare "Root buffers"
+}
+set means [group_latencies $clock_balance_roots]
+report_group_latencies $means "slow, extracted"
+for {set round 1} {$round <= $routed_balance_rounds} {incr round} {
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set early {}
+  foreach root $clock_balance_roots {
+    if {$latest - [dict get $means $root] > $routed_balance_tolerance} {
+      lappend early $root
+    }
+  }
+  if {[llength $early] == 0} {
+    break
+  }
+  balance_round $early "Clock balance round $round"
+  set means [group_latencies $clock_balance_roots]
+  report_group_latencies $means "slow, extracted"
+}
+set_dont_touch [get_cells clock_balance_*]
+unset_case_analysis [get_ports test_mode]
+
+# Take the port budgets from the balanced trees, as sign-off does
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# Repair the last misses on the routed design. The layout tool's own command does the
+# rounds of repair, routing and extraction, so it comes from the tool layer.
+source $::env(ROUTE_REPAIR_HOOK)
+
+# Repair again at the corners' own capacitance
+read_corner_parasitics corner_repair_before
 
 # Pins over the flow's slew limit, from the timer's own report
 proc slew_violators {} {

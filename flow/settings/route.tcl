@@ -44,3 +44,8 @@ set corner_setup_margin 0.35
 # Buffer put at the driver of a routed net over the slew limit
 set slew_mend_buffer sg13g2_buf_4
 set slew_mend_rounds 3
+
+# Balance buffers on the routed clock trees: rounds, and how early a group must be
+# to get one more (an sg13g2_buf_8 adds about 0.105 ns at the slow corner)
+set routed_balance_rounds 4
+set routed_balance_tolerance 0.06
