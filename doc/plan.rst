@@ -560,8 +560,15 @@ is held to 0.15 ns of skew and spends none on timing. With 0.4 ns and 0.2 ns of
 useful skew (run p12) the SRAM clock pins came 0.27 ns ahead of their flops and
 the routed skew over ``clk`` was 0.521 ns. In the 52.4% plan the routed skew
 over ``clk`` was 0.236 to 0.241 ns (runs p13, p14); in the one-column plan it
-is 0.46 to 0.49 ns at the slow corner (runs o2 to o5, p17), close to the
-limit (``make check-clocks``).
+was 0.46 to 0.49 ns at the slow corner (runs o2 to o5, p17 to p20), close to
+the limit (``make check-clocks``), since routing moved the groups apart
+again. The routed repair therefore balances the groups once more on the
+extracted wires at the slow corner. It first gives each root mux without a
+balance buffer one, because a mux that drives its tree's first wire itself is
+slow, and then adds a buffer to each group that is more than 0.06 ns early,
+about half a buffer's delay. In run p21 that took the skew over ``clk`` to
+0.286 ns at the slow corner and 0.131 ns at the fast one
+(``runs/16_routed_clock_balance.rst``).
 
 Pins
 ~~~~
