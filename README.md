@@ -10,7 +10,7 @@ ID. It is one flat block, `peq`, in IHP SG13G2 at 125 MHz, with six RLS lanes,
 
 ![Routed layout](runs/final.png)
 
-The design is **not signed off**: `signoff run` in full on run p20 ends in
+The design is **not signed off**: `signoff run` in full on run p21 ends in
 SIGNOFF OPEN. 29 checks pass, DRC, LVS, timing and the electrical limits
 among them, and the only open item is the two locked throughput goals, which
 are stated for 12 lanes where the design has 6 (see Status).
@@ -18,8 +18,8 @@ The block is routed at full size on a 1.5:1 die at 61.9% starting
 utilization, with no global route overflow and no router violation, meets
 setup and hold in all four modes at every corner with the kit's own Liberty
 files, passes DRC and LVS, and is proved equal to the RTL. The figures below
-come from run p20, the flow at commit `e4cc59e`, and from `signoff run` in
-full on p20 at the same commit (`runs/15_routed_slew_and_margin.rst`;
+come from run p21, the flow at commit `fbe3c28`, and from `signoff run` in
+full on p21 at the same commit (`runs/16_routed_clock_balance.rst`;
 `runs/signoff.csv` holds its figures, written by `signoff run --record`); a
 row that names another run says so.
 
@@ -27,32 +27,34 @@ Since run p18 (`runs/14_one_column_at_62.rst`), the routed repair buffers, at
 its driver, each net that its own routing leaves over the flow's slew limit,
 which cured p18's one slew miss at sign-off, and it aims at 0.35 ns of setup
 margin at the corners' capacitance in place of 0.15 ns, which took the worst
-setup slack at sign-off from +0.0004 ns to +0.119 ns. Run p20 made the stages
-from global route on again from p18's checkpoints. `make ci` at commit
-`e396cde` rebuilt the flow from an empty folder in 14 minutes, with a routed
-netlist identical to p20's; the later commits change documents and `runs/`
-only.
+setup slack at sign-off from +0.0004 ns to +0.119 ns
+(`runs/15_routed_slew_and_margin.rst`, run p20). Since p20 it also balances
+the three group clock trees again on the routed wires, which took the skew
+over `clk` from 0.487 ns to 0.286 ns at the slow corner (run p21). `make ci`
+at commit `76dd91e` rebuilt the flow from an empty folder in 14
+minutes, with a routed netlist identical to p21's; the later commits change
+documents and `runs/` only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.0 ns at 1.08 V, 125 C, with 5% OCV and 3% uncertainty | setup slack +0.119 ns at sign-off, with the kit's Liberty and 1.12 times the nominal capacitance (+0.141 ns in the flow's routed repair at the same capacitance) | p20 |
-| Hold | met at both corners | hold slack +0.087 ns at sign-off (+0.096 ns fast in the flow, at 0.88 times the capacitance) | p20 |
-| Cells | about 110,000 | 146,880 synthesized at 6 lanes (218,242 at 12) | p20, runs/01_lane_count.rst |
+| Core clock | 8.0 ns at 1.08 V, 125 C, with 5% OCV and 3% uncertainty | setup slack +0.112 ns at sign-off, with the kit's Liberty and 1.12 times the nominal capacitance (+0.136 ns in the flow's routed repair at the same capacitance) | p21 |
+| Hold | met at both corners | hold slack +0.069 ns at sign-off (+0.096 ns fast in the flow, at 0.88 times the capacitance) | p21 |
+| Cells | about 110,000 | 146,880 synthesized at 6 lanes (218,242 at 12) | p21, runs/01_lane_count.rst |
 | Cycles a symbol | 1,152 / LANES + 24 (216 at 6 lanes); locked goal 120 | 212 at 6 lanes; 116 at 12 lanes in the unit testbench | bench run `test=workload` |
 | Cycles a 128-symbol burst | locked goal 15,999 | 27,187 at 6 lanes; 14,829 at 12 lanes in the unit testbench | bench run `test=workload` |
 | Taps against the model | bit for bit | bit for bit on every recorded burst | bench run `test=cases` |
-| Bench and mutants | BENCH PASS; 26 of 30 and 14 of 20 mutants caught | BENCH PASS in all 9 runs; 28 of 30 and 18 of 20 (one more proved equivalent) | sign-off of p20 |
-| Outline | 1.5:1 at 62% starting utilization | die 3,231.90 x 2,154.60 um; 61.9% at the floorplan, 67.3% placed | p20, `make check` |
-| Scan | 24 chains within ten flops, three groups of eight | 24 chains of 750 to 751 flops, groups of 6,002, 6,002 and 6,001, one lockup latch | p20, `make check` |
-| Routing | no overflow, no router violation | global route: 0 gcell edges over capacity; 0 router violations; antennas, routing, DRC and LVS pass at sign-off | p20 |
-| Electrical limits | Liberty's and the SDC's slew, load and fanout limits | met in every mode at every corner at sign-off; no pin over the flow's 1.8 ns slew limit after the routed repair | p20 |
-| Equivalence | routed netlist equal to the RTL | proved by sign-off, and in two steps through the synthesis netlist in `make ci` | p20 |
-| Clock trees | insertion at most 3.0 ns, skew at most 0.5 ns a domain | clk: insertion at most 2.738 ns slow and 1.101 ns fast; skew 0.487 ns slow and 0.161 ns fast. hclk: insertion at most 1.111 ns, skew 0.027 ns slow and 0.009 ns fast (capacitance scaled as at sign-off) | p20, `make checks` |
-| Shift stagger | group edges at least 5 ns apart at the flops | at least 12.788 ns slow and 5.442 ns fast | p20, `make checks` |
-| Static IR drop | 1.6% at the workload (2% at 1.25 times) | functional 1.15% VDD and 1.10% VSS at sign-off; shift workload 1.360% VDD and 1.333% VSS, 1.701% and 1.666% at 1.25 times (`make checks`) | p20 |
-| Hold buffers | under 2% of cell area | 1.751% (3,261 cells, 44,736 um2) | p20, `make checks` |
-| Power | no limit; reported | 193.2 mW at sign-off (functional workload) | p20 |
-| DRC, LVS, sign-off | SIGNOFF PASS | DRC and LVS pass; SIGNOFF OPEN: the goals (listed) | p20 |
+| Bench and mutants | BENCH PASS; 26 of 30 and 14 of 20 mutants caught | BENCH PASS in all 9 runs; 28 of 30 and 18 of 20 (one more proved equivalent) | sign-off of p21 |
+| Outline | 1.5:1 at 62% starting utilization | die 3,231.90 x 2,154.60 um; 61.9% at the floorplan, 67.3% placed | p21, `make check` |
+| Scan | 24 chains within ten flops, three groups of eight | 24 chains of 750 to 751 flops, groups of 6,002, 6,002 and 6,001, one lockup latch | p21, `make check` |
+| Routing | no overflow, no router violation | global route: 0 gcell edges over capacity; 0 router violations; antennas, routing, DRC and LVS pass at sign-off | p21 |
+| Electrical limits | Liberty's and the SDC's slew, load and fanout limits | met in every mode at every corner at sign-off; no pin over the flow's 1.8 ns slew limit after the routed repair | p21 |
+| Equivalence | routed netlist equal to the RTL | proved by sign-off, and in two steps through the synthesis netlist in `make ci` | p21 |
+| Clock trees | insertion at most 3.0 ns, skew at most 0.5 ns a domain | clk: insertion at most 2.646 ns slow and 1.115 ns fast; skew 0.286 ns slow and 0.131 ns fast. hclk: insertion at most 1.117 ns, skew 0.030 ns slow and 0.010 ns fast (capacitance scaled as at sign-off) | p21, `make checks` |
+| Shift stagger | group edges at least 5 ns apart at the flops | at least 12.687 ns slow and 5.400 ns fast | p21, `make checks` |
+| Static IR drop | 1.6% at the workload (2% at 1.25 times) | functional 1.15% VDD and 1.10% VSS at sign-off; shift workload 1.360% VDD and 1.333% VSS, 1.701% and 1.666% at 1.25 times (`make checks`) | p21 |
+| Hold buffers | under 2% of cell area | 1.774% (3,350 cells, 45,322 um2) | p21, `make checks` |
+| Power | no limit; reported | 193.2 mW at sign-off (functional workload) | p21 |
+| DRC, LVS, sign-off | SIGNOFF PASS | DRC and LVS pass; SIGNOFF OPEN: the goals (listed) | p21 |
 
 ## Status
 
@@ -60,13 +62,14 @@ Closed: the specification (`doc/plan.rst`) with its floorplan, budgets and
 clocking, the interface guide, the bit-accurate model, the full RTL, the
 self-checking testbench and its mutants, the constraints of the four modes,
 and the flow at full size through detailed routing, a routed timing repair,
-GDS and the hand-off views (`make handoff`, run on p20). The outline meets
+GDS and the hand-off views (`make handoff`, run on p21). The outline meets
 the 62% starting utilization, and global route ends with no gcell edge over
 capacity. The scan shift, four-state reset and memory BIST simulations pass on
-the routed netlist of p20, as do the project's IR, crossing, hold-buffer and
+the routed netlist of p21, as do the project's IR, crossing, hold-buffer and
 clock checks. Sign-off times the block with the kit's own Liberty files, and
 the routed repair closes setup and hold at the capacitance that sign-off gives
-each corner, with 0.119 ns of setup slack left at sign-off. Every slew, load
+each corner, with 0.112 ns of setup and 0.069 ns of hold slack left at
+sign-off. Every slew, load
 and fanout limit is met at sign-off. Sign-off's
 `faults` item gives each of the project's own checks a bad input, nine in
 all, and each fails on it.
@@ -82,7 +85,7 @@ Open, with its figure in `signoff/pending`:
 
 Known weaknesses of the verification:
 
-- Four mutants survive in the sign-off of p20. Mutant 15 (the stagger gate's
+- Four mutants survive in the sign-off of p21. Mutant 15 (the stagger gate's
   test enable held at the shift mux select) changes nothing that the bench can
   see, since both nets are `scan_en` in every mode. Mutants 6 and 104 (a
   capture-full term of the BIST drain wait, and the gain unit's accept
@@ -112,20 +115,23 @@ Known weaknesses of the verification:
   `sg13g2_inv_1` cells with 1.2 ns slews, sign-off read 0.19 ns less slack
   than the flow in p19. The routed repair now aims at 0.35 ns of margin, which
   covers that gap on the paths it reaches; the worst paths left are SRAM read
-  paths, which the repair cannot shorten, and there the two read +0.141 and
-  +0.119 ns. No check bounds the gap elsewhere
+  paths, which the repair cannot shorten, and there the two read +0.136 and
+  +0.112 ns (p21). Hold at an input port reads +0.069 ns at sign-off where
+  the flow's report reads more. No check bounds the gap elsewhere
   (`runs/15_routed_slew_and_margin.rst`).
 - The routed repair's slew mend buffers a net at its driver. In run o11 that
-  did not cure one net in three rounds; in p20 it cured the one net it met.
-  It reports what it leaves, and sign-off's `electrical` item judges it.
-- The skew over `clk` at the slow corner is 0.487 ns against the 0.5 ns
-  limit in p20 (0.241 ns in p14): the three group trees are balanced to each
-  other only by their mean arrivals, and the one-column plan spreads each
-  group's flops further.
+  did not cure one net in three rounds; in p20 and p21 it cured the one net
+  it met. It reports what it leaves, and sign-off's `electrical` item judges
+  it.
+- The three group trees of `clk` are balanced to each other only by their
+  mean arrivals, at the tree stage and again after routing; the skew over
+  `clk` is 0.286 ns at the slow corner in p21. The routed balance adds whole
+  buffers of about 0.105 ns and could overshoot by a round (its first trial
+  did, `runs/16_routed_clock_balance.rst`).
 - The sign-off comparison of the synthesized netlist with the RTL is not a
-  full proof: 1,432 of 58,862 compare points rest on 20,000 random cycles
-  (sign-off of p20). The routed netlist is proved equal to the synthesized
-  one.
+  full proof: 1,202 of 58,862 compare points rest on 20,000 random cycles
+  (sign-off of p21; 1,432 in p20). The routed netlist is proved equal to the
+  synthesized one.
 - The locked throughput goals are stated for 12 lanes. The design has 6,
   chosen from the cell count, so those two goals stay open.
 - The GDS carries filler cells but no metal or Activ fill, and sign-off's DRC
