@@ -126,12 +126,13 @@ ci:
 	$(MAKE) check
 
 # Hand-off views: GDS, abstract, a timing view for each corner, netlist, SPEF, the
-# mode constraints and the chain description
+# mode constraints, the chain description and the integration notes
 HANDOFF = $(BUILD)/handoff
 .PHONY: handoff
 handoff: $(HANDOFF)/peq_slow.lib $(HANDOFF)/peq_fast.lib $(BUILD)/final.gds
 	cp $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/scan_chains.json $(HANDOFF)/
 	cp constraints/*.sdc $(HANDOFF)/
+	cp doc/integration.rst doc/interface.rst $(HANDOFF)/
 	@ls -l $(HANDOFF)
 $(HANDOFF)/peq_%.lib: flow/handoff.tcl $(BUILD)/eco.odb $(HANDOFF)/peq_%.spef
 	HANDOFF_CORNER=$* HANDOFF_SPEF=$(HANDOFF)/peq_$*.spef $(LAYOUT) flow/handoff.tcl >$(HANDOFF)/$*.log 2>&1 || (tail -n 20 $(HANDOFF)/$*.log; false)

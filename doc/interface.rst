@@ -300,7 +300,8 @@ Memory BIST
 
 When ``mbist_en`` rises the engine stops taking bursts at the end of the current
 one, trains and returns the bursts already captured, clears every valid bit,
-and then runs a March C- test on all 22 macros through their BIST ports.
+and then runs a March C- test on every macro (LANES + 10, which is 16 at six
+lanes) through its BIST port.
 ``mbist_done`` rises when it ends and stays high, with ``mbist_fail``, until
 ``mbist_en`` falls. The engine then takes bursts again. STATUS and BIST_FAIL keep
 the outcome of the last run: STATUS bit 6 is cleared when a run starts and set

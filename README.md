@@ -35,26 +35,26 @@ at commit `76dd91e` rebuilt the flow from an empty folder in 14
 minutes, with a routed netlist identical to p21's; the later commits change
 documents and `runs/` only.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock | 8.0 ns at 1.08 V, 125 C, with 5% OCV and 3% uncertainty | setup slack +0.112 ns at sign-off, with the kit's Liberty and 1.12 times the nominal capacitance (+0.136 ns in the flow's routed repair at the same capacitance) | p21 |
-| Hold | met at both corners | hold slack +0.069 ns at sign-off (+0.096 ns fast in the flow, at 0.88 times the capacitance) | p21 |
-| Cells | about 110,000 | 146,880 synthesized at 6 lanes (218,242 at 12) | p21, runs/01_lane_count.rst |
-| Cycles a symbol | 1,152 / LANES + 24 (216 at 6 lanes); locked goal 120 | 212 at 6 lanes; 116 at 12 lanes in the unit testbench | bench run `test=workload` |
-| Cycles a 128-symbol burst | locked goal 15,999 | 27,187 at 6 lanes; 14,829 at 12 lanes in the unit testbench | bench run `test=workload` |
-| Taps against the model | bit for bit | bit for bit on every recorded burst | bench run `test=cases` |
-| Bench and mutants | BENCH PASS; 26 of 30 and 14 of 20 mutants caught | BENCH PASS in all 9 runs; 28 of 30 and 18 of 20 (one more proved equivalent) | sign-off of p21 |
-| Outline | 1.5:1 at 62% starting utilization | die 3,231.90 x 2,154.60 um; 61.9% at the floorplan, 67.3% placed | p21, `make check` |
-| Scan | 24 chains within ten flops, three groups of eight | 24 chains of 750 to 751 flops, groups of 6,002, 6,002 and 6,001, one lockup latch | p21, `make check` |
-| Routing | no overflow, no router violation | global route: 0 gcell edges over capacity; 0 router violations; antennas, routing, DRC and LVS pass at sign-off | p21 |
-| Electrical limits | Liberty's and the SDC's slew, load and fanout limits | met in every mode at every corner at sign-off; no pin over the flow's 1.8 ns slew limit after the routed repair | p21 |
-| Equivalence | routed netlist equal to the RTL | proved by sign-off, and in two steps through the synthesis netlist in `make ci` | p21 |
-| Clock trees | insertion at most 3.0 ns, skew at most 0.5 ns a domain | clk: insertion at most 2.646 ns slow and 1.115 ns fast; skew 0.286 ns slow and 0.131 ns fast. hclk: insertion at most 1.117 ns, skew 0.030 ns slow and 0.010 ns fast (capacitance scaled as at sign-off) | p21, `make checks` |
-| Shift stagger | group edges at least 5 ns apart at the flops | at least 12.687 ns slow and 5.400 ns fast | p21, `make checks` |
-| Static IR drop | 1.6% at the workload (2% at 1.25 times) | functional 1.15% VDD and 1.10% VSS at sign-off; shift workload 1.360% VDD and 1.333% VSS, 1.701% and 1.666% at 1.25 times (`make checks`) | p21 |
-| Hold buffers | under 2% of cell area | 1.774% (3,350 cells, 45,322 um2) | p21, `make checks` |
-| Power | no limit; reported | 193.2 mW at sign-off (functional workload) | p21 |
-| DRC, LVS, sign-off | SIGNOFF PASS | DRC and LVS pass; SIGNOFF OPEN: the goals (listed) | p21 |
+| Target | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| Core clock | 8.0 ns at 1.08 V, 125 C, with 5% OCV and 3% uncertainty | setup slack +0.112 ns at sign-off, with the kit's Liberty and 1.12 times the nominal capacitance (+0.136 ns in the flow's routed repair at the same capacitance) | p21 | `fbe3c28` |
+| Hold | met at both corners | hold slack +0.069 ns at sign-off (+0.096 ns fast in the flow, at 0.88 times the capacitance) | p21 | `fbe3c28` |
+| Cells | about 110,000 | 146,880 synthesized at 6 lanes (218,242 at 12) | p21, runs/01_lane_count.rst | `fbe3c28` (p21), `e69b8c5` (lane count) |
+| Cycles a symbol | 1,152 / LANES + 24 (216 at 6 lanes); locked goal 120 | 212 at 6 lanes; 116 at 12 lanes in the unit testbench | bench run `test=workload` | `fbe3c28` |
+| Cycles a 128-symbol burst | locked goal 15,999 | 27,187 at 6 lanes; 14,829 at 12 lanes in the unit testbench | bench run `test=workload` | `fbe3c28` |
+| Taps against the model | bit for bit | bit for bit on every recorded burst | bench run `test=cases` | `fbe3c28` |
+| Bench and mutants | BENCH PASS; 26 of 30 and 14 of 20 mutants caught | BENCH PASS in all 9 runs; 28 of 30 and 18 of 20 (one more proved equivalent) | sign-off of p21 | `fbe3c28` |
+| Outline | 1.5:1 at 62% starting utilization | die 3,231.90 x 2,154.60 um; 61.9% at the floorplan, 67.3% placed | p21, `make check` | `fbe3c28` |
+| Scan | 24 chains within ten flops, three groups of eight | 24 chains of 750 to 751 flops, groups of 6,002, 6,002 and 6,001, one lockup latch | p21, `make check` | `fbe3c28` |
+| Routing | no overflow, no router violation | global route: 0 gcell edges over capacity; 0 router violations; antennas, routing, DRC and LVS pass at sign-off | p21 | `fbe3c28` |
+| Electrical limits | Liberty's and the SDC's slew, load and fanout limits | met in every mode at every corner at sign-off; no pin over the flow's 1.8 ns slew limit after the routed repair | p21 | `fbe3c28` |
+| Equivalence | routed netlist equal to the RTL | proved by sign-off, and in two steps through the synthesis netlist in `make ci` | p21 | `fbe3c28` |
+| Clock trees | insertion at most 3.0 ns, skew at most 0.5 ns a domain | clk: insertion at most 2.646 ns slow and 1.115 ns fast; skew 0.286 ns slow and 0.131 ns fast. hclk: insertion at most 1.117 ns, skew 0.030 ns slow and 0.010 ns fast (capacitance scaled as at sign-off) | p21, `make checks` | `fbe3c28` |
+| Shift stagger | group edges at least 5 ns apart at the flops | at least 12.687 ns slow and 5.400 ns fast | p21, `make checks` | `fbe3c28` |
+| Static IR drop | 1.6% at the workload (2% at 1.25 times) | functional 1.15% VDD and 1.10% VSS at sign-off; shift workload 1.360% VDD and 1.333% VSS, 1.701% and 1.666% at 1.25 times (`make checks`) | p21 | `fbe3c28` |
+| Hold buffers | under 2% of cell area | 1.774% (3,350 cells, 45,322 um2) | p21, `make checks` | `fbe3c28` |
+| Power | no limit; reported | 193.2 mW at sign-off (functional workload) | p21 | `fbe3c28` |
+| DRC, LVS, sign-off | SIGNOFF PASS | DRC and LVS pass; SIGNOFF OPEN: the goals (listed) | p21 | `fbe3c28` |
 
 ## Status
 
@@ -174,6 +174,9 @@ A stage is redone when the content of its inputs changes, not their dates.
   floorplan, power grid, timing budgets, clocks and constraints
 - `doc/interface.rst`: ports, streams, registers, resets, BIST and test mode,
   as a testbench sees them
+- `doc/integration.rst`: the hand-off views and what the chip's top level
+  provides: placement, supply taps, clock balance, port budgets, the scan
+  chain groups and fill
 - `doc/design_review.rst`: the review findings and the tests or runs that
   cover them
 - `runs/`: the table of runs and a record of each run that decided something
