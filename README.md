@@ -92,9 +92,12 @@ Known weaknesses of the verification:
   condition for `pshift`) change no reachable output. Mutant 90 (a lane's
   `start_in` without reset) differs only before the first start after a reset
   that the interface forbids.
-- The RTL of the gain unit reads `lane_word` and `shift` past their ends
-  (`rtl/peq_gain.sv` lines 449 and 494), which gives x in simulation. The
-  equivalence proof therefore lets an x of the RTL take any value.
+- The gain unit indexes `lane_word` with a three-bit lane counter and `shift`
+  with a five-bit column counter (`rtl/peq_gain.sv`, lines 449 and 494 in
+  the reference synthesis's warnings), so either read could pass the end of
+  its array. Both counters are reset and wrap at the last lane or column, so
+  no reachable state reads past the end, but the reads are x sources in the
+  RTL and the equivalence proofs let such an x take any value.
 - The scan test of the bench sees the group shift clocks only where no chain
   reaches `scan_out`, as in the RTL and the synthesized netlist, whose
   registers keep their function in shift. At the end of a shift it reads ID
@@ -129,9 +132,11 @@ Known weaknesses of the verification:
   buffers of about 0.105 ns and could overshoot by a round (its first trial
   did, `runs/16_routed_clock_balance.rst`).
 - The sign-off comparison of the synthesized netlist with the RTL is not a
-  full proof: 1,202 of 58,862 compare points rest on 20,000 random cycles
-  (sign-off of p21; 1,432 in p20). The routed netlist is proved equal to the
-  synthesized one.
+  full proof: 1,202 of 58,862 compare points, all of them products or sums of
+  products, rest on 20,000 random cycles (sign-off of p21; 1,432 in p20).
+  The project's own proof in `make ci`, guided by the stages of synthesis,
+  proves the synthesized netlist equal to the RTL in full and the routed
+  netlist equal to the synthesized one (rehearsal at `76dd91e`).
 - The locked throughput goals are stated for 12 lanes. The design has 6,
   chosen from the cell count, so those two goals stay open.
 - The GDS carries filler cells but no metal or Activ fill, and sign-off's DRC
