@@ -97,7 +97,18 @@ Known weaknesses of the verification:
   the reference synthesis's warnings), so either read could pass the end of
   its array. Both counters are reset and wrap at the last lane or column, so
   no reachable state reads past the end, but the reads are x sources in the
-  RTL and the equivalence proofs let such an x take any value.
+  RTL and the equivalence proofs let such an x take any value. A trial that
+  reads both arrays through views padded with zeros passed the bench, but
+  its layout missed the clock insertion limit, and it was not taken
+  (`runs/17_padded_reads_trial.rst`, runs ar1 and ar2).
+- The clock insertion of p21 (2.646 ns at most, slow) leaves 0.354 ns to the
+  3.0 ns limit, and that margin rests on the tree builder's choice of leaf
+  cells. In trial ar1 a netlist 281 cells larger got `sg13g2_buf_4` leaves
+  in place of inverters, and the insertion reached 3.086 ns. Holding the
+  leaves to inverters (ar2) shortened the trees but parted four store
+  macros' clock pins from their read registers, which then missed setup by
+  0.19 ns. The flow does not itself guard either, so a changed netlist needs
+  `make checks` and the SRAM read paths looked at before its sign-off.
 - The scan test of the bench sees the group shift clocks only where no chain
   reaches `scan_out`, as in the RTL and the synthesized netlist, whose
   registers keep their function in shift. At the end of a shift it reads ID
