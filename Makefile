@@ -114,7 +114,8 @@ check: $(BUILD)/check_floorplan.txt
 
 # Continuous integration: sign-off of the bench and its mutants, the flow through
 # detailed routing with its misses held to signoff/pending, equivalence of the routed
-# netlist with the RTL, early sign-off of the placed design and the floorplan check
+# netlist with the RTL, early sign-off of the placed design, the floorplan check, the
+# layout checks of the routed design and the netlist simulations
 FLOW_GATE = python3 scripts/flow_gate.py --pending signoff/pending --slack $(BUILD)/eco_report.txt \
   --congestion $(BUILD)/global_route_congestion.rpt --router $(BUILD)/eco_drc_count.txt
 ci:
@@ -124,6 +125,9 @@ ci:
 	$(EQUIVALENCE)
 	signoff run signoff/peq.toml --early $(BUILD)/placed.def
 	$(MAKE) check
+	$(MAKE) checks
+	$(MAKE) -f tools/sim.mk check-reset-x check-bist-netlist check-shift \
+	  NETSIM_NETLIST=$(BUILD)/final.v NETSIM_FINAL=$(BUILD)/final.v
 
 # Hand-off views: GDS, abstract, a timing view for each corner, netlist, SPEF, the
 # mode constraints, the chain description and the integration notes

@@ -107,8 +107,9 @@ Known weaknesses of the verification:
   in place of inverters, and the insertion reached 3.086 ns. Holding the
   leaves to inverters (ar2) shortened the trees but parted four store
   macros' clock pins from their read registers, which then missed setup by
-  0.19 ns. The flow does not itself guard either, so a changed netlist needs
-  `make checks` and the SRAM read paths looked at before its sign-off.
+  0.19 ns. `make ci` fails on both, since it holds the routed slack to
+  `signoff/pending` and runs `make checks`, but the flow does not steer the
+  tree builder away from either.
 - The scan test of the bench sees the group shift clocks only where no chain
   reaches `scan_out`, as in the RTL and the synthesized netlist, whose
   registers keep their function in shift. At the end of a shift it reads ID
@@ -174,7 +175,7 @@ link to a roomy folder, or let the flow create it.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of the bench and its mutants, the flow at full size through detailed routing and its repair, with its misses held to `signoff/pending`, equivalence of the routed netlist with the RTL, early sign-off of the placed design and the floorplan and scan check |
+| `make ci` | The test command: sign-off of the bench and its mutants, the flow at full size through detailed routing and its repair, with its misses held to `signoff/pending`, equivalence of the routed netlist with the RTL, early sign-off of the placed design, the floorplan and scan check, `make checks` and the three netlist simulations |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds` | The flow stage by stage, each from the checkpoint before it |
 | `make handoff` | GDS, abstract LEF, a Liberty view for each corner, netlist, SPEF, the mode constraints and the chain description, in `build/peq/handoff` |
 | `make check` | The floorplan and scan check of the placed design |
