@@ -62,15 +62,15 @@ Closed: the specification (`doc/plan.rst`) with its floorplan, budgets and
 clocking, the interface guide, the bit-accurate model, the full RTL, the
 self-checking testbench and its mutants, the constraints of the four modes,
 and the flow at full size through detailed routing, a routed timing repair,
-GDS and the hand-off views (`make handoff`, run on p21). The outline meets
+GDS and the hand-off views with the integration notes of
+`doc/integration.rst` (`make handoff`, run on p21). The outline meets
 the 62% starting utilization, and global route ends with no gcell edge over
 capacity. The scan shift, four-state reset and memory BIST simulations pass on
 the routed netlist of p21, as do the project's IR, crossing, hold-buffer and
-clock checks. Sign-off times the block with the kit's own Liberty files, and
+clock checks, and `make ci` runs all of them. Sign-off times the block with the kit's own Liberty files, and
 the routed repair closes setup and hold at the capacitance that sign-off gives
 each corner, with 0.112 ns of setup and 0.069 ns of hold slack left at
-sign-off. Every slew, load
-and fanout limit is met at sign-off. Sign-off's
+sign-off. Every slew, load and fanout limit is met at sign-off. Sign-off's
 `faults` item gives each of the project's own checks a bad input, nine in
 all, and each fails on it.
 
