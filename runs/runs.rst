@@ -126,6 +126,7 @@ c1     routed repair        +0.136 (C)   0         +0.096 C  0           0      
 p21    routed repair        +0.136 (C)   0         +0.096 C  0           0                 4.635        ``16_routed_clock_balance.rst``
 ar1    routed repair        +0.042 (C)   0         +0.092 C  1 edge      0                 4.652        ``17_padded_reads_trial.rst``
 ar2    routed repair        -0.190 (C)   -1.91     +0.083 C  1 edge      0                 4.681        ``17_padded_reads_trial.rst``
+ar3    routed repair        -0.049 (C)   -0.14     +0.094 C  1 edge      0                 4.651        ``17_padded_reads_trial.rst``
 =====  ===================  ===========  ========  ========  ==========  ================  ===========  ===========================
 
 Synthesis slack (run LC) is by ideal clocks and fan-out wire estimates before
@@ -142,5 +143,5 @@ change its routed repair, and p18, a clean build at commit ``21d763c``, is the
 flow's then. p19 adds the routed slew mend to p18's routed repair, o10 and
 o11 change p19's routed repair, and p20, from p19's checkpoints, is the flow
 at the margin of o10. c1 balances p20's clock trees again after routing, and
-p21 is the flow at that commit. ar1 and ar2 are trials of a change to the RTL
+p21 is the flow at that commit. ar1 to ar3 are trials of a change to the RTL
 that was not taken. Their overflow is the count after the repair at global route.

@@ -100,14 +100,15 @@ Known weaknesses of the verification:
   RTL and the equivalence proofs let such an x take any value. A trial that
   reads both arrays through views padded with zeros passed the bench, but
   its layout missed the clock insertion limit, and it was not taken
-  (`runs/17_padded_reads_trial.rst`, runs ar1 and ar2).
+  (`runs/17_padded_reads_trial.rst`, runs ar1 to ar3).
 - The clock insertion of p21 (2.646 ns at most, slow) leaves 0.354 ns to the
   3.0 ns limit, and that margin rests on the tree builder's choice of leaf
   cells. In trial ar1 a netlist 281 cells larger got `sg13g2_buf_4` leaves
   in place of inverters, and the insertion reached 3.086 ns. Holding the
   leaves to inverters (ar2) shortened the trees but parted four store
   macros' clock pins from their read registers, which then missed setup by
-  0.19 ns. `make ci` fails on both, since it holds the routed slack to
+  0.19 ns, and with the cell kinds of p21's trees held (ar3) the same
+  netlist missed setup by 0.049 ns. `make ci` fails on both, since it holds the routed slack to
   `signoff/pending` and runs `make checks`, but the flow does not steer the
   tree builder away from either.
 - The scan test of the bench sees the group shift clocks only where no chain
