@@ -88,3 +88,18 @@ The functional IR drop is 1.15% on VDD and 1.10% on VSS. ``make checks``
 passes with the figures of the table above, and the reset, BIST and shift
 simulations of the routed netlist and the two-step equivalence pass.
 ``make handoff`` wrote the hand-off views of p21.
+
+Sign-off of p21 at commit ``5ccb627``
+-------------------------------------
+
+``signoff run`` in full on the same layout at commit ``5ccb627`` (40 minutes,
+without ``--record``), after the integration notes and the checks in
+``make ci`` had landed, gave the same verdict and the same figures. Its
+``record`` check, which compares the figures with ``runs/signoff.csv``,
+passed::
+
+    PASS  slack        84 of 84 items passed, 798 s
+    PASS  clocks       32 of 32 items passed, 2332 s
+    OPEN  goals        0 of 2 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN peq (not signed off): 30 passed; open: goals; not applicable: frozen, rebuilt, levels

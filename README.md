@@ -21,7 +21,9 @@ files, passes DRC and LVS, and is proved equal to the RTL. The figures below
 come from run p21, the flow at commit `fbe3c28`, and from `signoff run` in
 full on p21 at the same commit (`runs/16_routed_clock_balance.rst`;
 `runs/signoff.csv` holds its figures, written by `signoff run --record`); a
-row that names another run says so.
+row that names another run says so. `signoff run` in full on the same layout
+at commit `5ccb627` gave the same verdict and figures, with 30 checks passing,
+among them the one that compares them with `runs/signoff.csv`.
 
 Since run p18 (`runs/14_one_column_at_62.rst`), the routed repair buffers, at
 its driver, each net that its own routing leaves over the flow's slew limit,
