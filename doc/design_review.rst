@@ -66,8 +66,11 @@ S3   high      Software's 24 writes of a pre-equalizer     Writes go to a stagin
 S4   medium    The first write-back after a core reset     The valid bit is set after a write-back     Bench runs ``test=resets`` and
                sets the valid bit over an unknown          only if it was set at the pre-equalizer     ``test=bist``
                pre-equalizer                               read
-S5   medium    Rounding can make alpha negative            A symbol whose u^H P u is not positive      Degenerate case in ``test=cases``
-                                                           restarts P, keeps W and reports DEGENERATE
+S5   medium    Rounding can make alpha negative            A symbol whose u^H P u is not positive      ``test=cases``: a burst with a silent gap
+                                                           restarts P, keeps W and reports DEGENERATE  (u^H P u zero) and two alternating
+                                                                                                       preambles at m = 4 and P_SHIFT 4, where
+                                                                                                       rounding leaves u^H P u at zero and at
+                                                                                                       -161,280 x 2^-31
 S6   medium    After a core reset mid-burst the rest of    dm_first marks the first beat; beats        Bench runs ``test=resets`` and
                the burst is trained as a whole burst       outside a burst are dropped                 ``test=framing``
 ===  ========  ==========================================  ==========================================  ==========================================

@@ -389,11 +389,23 @@ def plan_cases():
     plan.config(config_value(7, 9))
     plan.burst(source, 40, 6, 13, 2)
 
+    # Only one of the 24 directions is excited, the others grow by 1/lambda a
+    # symbol, and the rounding of P can then drive u^H P u to zero or below.
+    plan.label("alternating preambles at m = 4: u^H P u rounds to zero and below")
+    plan.config(config_value(4, 4))
+    for sid, chan, (level_i, level_q), least in ((16, 1, (64, 64), 0), (17, 2, (90, 0), -1)):
+        alternating = [(level_i, level_q) if n % 2 == 0 else (-level_i, -level_q) for n in range(128)]
+        results = plan.send(plan.frame(alternating, alternating, chan, sid))
+        partials = [entry["partial"] for entry in results[0].trainer.trace]
+        print("    least u^H P u %d, %d symbols at or below zero" % (min(partials), sum(p <= 0 for p in partials)))
+        assert results[0].trainer.degenerate
+        assert min(partials) <= least
+
     plan.wait()
     plan.label("counters, valid bits and stored taps")
     plan.read(ADDRESS_COUNT)
     plan.read_valid()
-    for modem in (1, 2, 7, 9, 10, 339):
+    for modem in (1, 2, 7, 9, 10, 17, 339):
         plan.read_taps(modem)
     plan.save()
 
