@@ -103,3 +103,24 @@ passed::
     OPEN  goals        0 of 2 items passed, 0 s
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF OPEN peq (not signed off): 30 passed; open: goals; not applicable: frozen, rebuilt, levels
+
+Sign-off of p21 at commit ``887ba6c``
+-------------------------------------
+
+Commit ``887ba6c`` adds two recorded bursts to the bench run ``test=cases``:
+preambles alternating between +s and -s at m = 4 and P_SHIFT 4, where the
+rounding of P leaves u^H P u at zero and at -161,280 x 2^-31, and both
+results report DEGENERATE. ``signoff run`` in full on the same layout at that
+commit (44 minutes, without ``--record``) gave the same verdict and figures.
+The bench passed in all nine runs, line coverage was 98.3% (1,821 of 1,852)
+and branch coverage 97.3% (864 of 888), and the mutants left the same four
+survivors (28 of 30 and 18 of 20 caught)::
+
+    PASS  bench        14 of 14 items passed, 32 s
+    PASS  coverage     3 of 3 items passed, 270 s
+    PASS  mutants      2 of 2 items passed, 383 s
+    PASS  slack        84 of 84 items passed, 946 s
+    PASS  clocks       32 of 32 items passed, 2553 s
+    OPEN  goals        0 of 2 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN peq (not signed off): 30 passed; open: goals; not applicable: frozen, rebuilt, levels

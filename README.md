@@ -22,8 +22,10 @@ come from run p21, the flow at commit `fbe3c28`, and from `signoff run` in
 full on p21 at the same commit (`runs/16_routed_clock_balance.rst`;
 `runs/signoff.csv` holds its figures, written by `signoff run --record`); a
 row that names another run says so. `signoff run` in full on the same layout
-at commit `5ccb627` gave the same verdict and figures, with 30 checks passing,
-among them the one that compares them with `runs/signoff.csv`.
+at commit `5ccb627`, and again at commit `887ba6c`, whose bench adds two
+bursts where rounding leaves u^H P u at zero and below, gave the same verdict
+and figures, with 30 checks passing, among them the one that compares them
+with `runs/signoff.csv`.
 
 Since run p18 (`runs/14_one_column_at_62.rst`), the routed repair buffers, at
 its driver, each net that its own routing leaves over the flow's slew limit,
@@ -44,8 +46,8 @@ identical to p21's; the later commits change documents only.
 | Cells | about 110,000 | 146,880 synthesized at 6 lanes (218,242 at 12) | p21, runs/01_lane_count.rst | `fbe3c28` (p21), `e69b8c5` (lane count) |
 | Cycles a symbol | 1,152 / LANES + 24 (216 at 6 lanes); locked goal 120 | 212 at 6 lanes; 116 at 12 lanes in the unit testbench | bench run `test=workload` | `fbe3c28` |
 | Cycles a 128-symbol burst | locked goal 15,999 | 27,187 at 6 lanes; 14,829 at 12 lanes in the unit testbench | bench run `test=workload` | `fbe3c28` |
-| Taps against the model | bit for bit | bit for bit on every recorded burst | bench run `test=cases` | `fbe3c28` |
-| Bench and mutants | BENCH PASS; 26 of 30 and 14 of 20 mutants caught | BENCH PASS in all 9 runs; 28 of 30 and 18 of 20 (one more proved equivalent) | sign-off of p21 | `fbe3c28` |
+| Taps against the model | bit for bit | bit for bit on every recorded burst | bench run `test=cases` in the sign-off of p21 | `887ba6c` |
+| Bench and mutants | BENCH PASS; 26 of 30 and 14 of 20 mutants caught | BENCH PASS in all 9 runs; 28 of 30 and 18 of 20 (one more proved equivalent); line coverage 98.3%, branch 97.3% | sign-off of p21 | `887ba6c` |
 | Outline | 1.5:1 at 62% starting utilization | die 3,231.90 x 2,154.60 um; 61.9% at the floorplan, 67.3% placed | p21, `make check` | `fbe3c28` |
 | Scan | 24 chains within ten flops, three groups of eight | 24 chains of 750 to 751 flops, groups of 6,002, 6,002 and 6,001, one lockup latch | p21, `make check` | `fbe3c28` |
 | Routing | no overflow, no router violation | global route: 0 gcell edges over capacity; 0 router violations; antennas, routing, DRC and LVS pass at sign-off | p21 | `fbe3c28` |
