@@ -36,7 +36,7 @@ setup slack at sign-off from +0.0004 ns to +0.119 ns
 the three group clock trees again on the routed wires, which took the skew
 over `clk` from 0.487 ns to 0.286 ns at the slow corner (run p21). `make ci`, which
 now also runs `make checks` and the netlist simulations, passed at commit
-`df9fc9e` from an empty folder in 22 minutes, with a routed netlist
+`ee4c3d5` from an empty folder in 21 minutes, with a routed netlist
 identical to p21's; the later commits change documents only.
 
 | Target | Specification | Measured | Run | Commit |
@@ -153,7 +153,7 @@ Known weaknesses of the verification:
   products, rest on 20,000 random cycles (sign-off of p21; 1,432 in p20).
   The project's own proof in `make ci`, guided by the stages of synthesis,
   proves the synthesized netlist equal to the RTL in full and the routed
-  netlist equal to the synthesized one (rehearsal at `df9fc9e`).
+  netlist equal to the synthesized one (rehearsal at `ee4c3d5`).
 - The locked throughput goals are stated for 12 lanes. The design has 6,
   chosen from the cell count, so those two goals stay open.
 - The GDS carries filler cells but no metal or Activ fill, and sign-off's DRC
