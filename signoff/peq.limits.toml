@@ -63,11 +63,18 @@ modes = ["func", "bist"]
 input_pct = [0, 50]
 output_pct = [0, 50]
 
-# training throughput at 12 lanes
+# training throughput at 6 lanes, 1,152 / 6 + 24 cycles a symbol
 [[goal]]
 figure = "bench_symbol_cycles"
-max = 120
+max = 216
 
+# a 128-symbol burst at that rate, 128 x 216 cycles
 [[goal]]
 figure = "bench_burst_cycles"
-max = 15999
+max = 27648
+
+# outline of the frozen netlist: 4.170 mm2 of cells and macros at 62% starting
+# utilization on a 1.5:1 die, with a 20 um core margin
+[[goal]]
+figure = "die_area_um2"
+max = 6970000
