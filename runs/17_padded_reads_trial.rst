@@ -1,7 +1,7 @@
 Padded array reads in the gain unit (not taken)
 ===============================================
 
-The reference synthesis of the equivalence check (``gatesyn ref``) warns that
+The reference synthesis of the equivalence check warns that
 two reads in ``rtl/peq_gain.sv`` can pass the end of their arrays:
 ``lane_word`` is read with a three-bit lane counter over six lanes, and
 ``shift`` with a five-bit column counter over 24 columns. Both counters are
