@@ -431,9 +431,8 @@ capture buffers at the west edge, the lanes train in the middle, and the
 coefficient store, the result stream and the AHB port sit at the east edge.
 ``flow/floorplan.tcl`` builds the floorplan from
 ``flow/settings/floorplan.tcl`` and finds every macro by its master and
-instance path, so the same script serves every lane count and re-derives the
-outline when you change it. It fixes the macros, the core clock roots, the pins
-and the keep-outs. The placer places the logic of every unit.
+instance path, so the same script serves every lane count. It fixes the
+macros, the core clock roots, the pins and the keep-outs. The placer places the logic of every unit.
 
 The figures of this section are those of run p17, a clean build of the flow
 at commit ``edbd11c``, from its reports ``floorplan_size.txt``,
@@ -484,6 +483,15 @@ The area wins: it gives a die about 2,150 um high, against (3,111.80 +
 40.32) / 1.5 = 2,101.41 um for the least width and 2,106.72 + 2 x 22.68 =
 2,152.08 um for the store column. The core is then rounded to whole rows and
 sites, and its lower edge moves up to the first row boundary, 22.68 um.
+
+The outline was fixed at RTL freeze with these figures, and
+``flow/settings/floorplan.tcl`` holds them (``die_size``, ``core_origin``,
+``core_size``). The floorplan no longer follows the cell area, so a later
+netlist change leaves the die, the macros, the pins and the supply taps where
+they are. The floorplan script still prints the width that the cell area alone
+would give, and stops if the fixed core is smaller than the macro plan. The
+floorplan check fails when the placed die or core differs from the fixed
+figures by more than the 0.005 um manufacturing grid.
 
 ==========================  ===========================  ==========================
 Result (run p17)            Value                        Source

@@ -87,7 +87,7 @@ lassign [master_size $macro_capture] capture_width capture_height
 lassign [master_size $macro_lane] lane_width lane_height
 lassign [master_size $macro_store] store_width store_height
 
-# Size the core from the cell area, or from the macro plan where that needs more
+# Bounds of the core by the cell area and by the macro plan
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set lane_rows [expr {($lane_count + $lane_columns - 1) / $lane_columns}]
 set pair_count [expr {([llength $store_macros] + 1) / 2}]
@@ -97,21 +97,22 @@ set array_least [expr {$lane_columns * $lane_width + ($lane_columns - 1) * $lane
 set width_least [expr {$west_least + $array_least + $east_least}]
 set height_least [expr {$pair_count * (2 * $store_height + $store_channel + $store_gap_least)}]
 
-# Solve (aspect H - 2m)(H - 2m) = area for the die height H, then snap to rows and sites
+# Take the outline fixed at freeze, and what the cell area alone would give beside it
 set m $core_margin
 set a $die_aspect
 set b [expr {-2.0 * $m * ($a + 1)}]
 set c [expr {4.0 * $m * $m - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
-set area_width [expr {$a * $die_height - 2 * $m}]
-set core_x [expr {ceil($m / $site_width) * $site_width}]
-set core_y [expr {ceil($m / $row_height) * $row_height}]
-set die_height [expr {max($die_height, $height_least + 2 * $core_y, ($width_least + 2 * $core_x) / $a)}]
-set rows [expr {int(ceil(($die_height - 2 * $core_y) / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2 * $core_y}]
-set die_width [expr {round($a * $die_height * 100) / 100.0}]
-set core_width [expr {floor(($die_width - 2 * $core_x) / $site_width) * $site_width}]
+set area_width [expr {$a * (-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a) - 2 * $m}]
+lassign $die_size die_width die_height
+lassign $core_origin core_x core_y
+lassign $core_size core_width core_height
+set rows [expr {round($core_height / $row_height)}]
+if {abs($rows * $row_height - $core_height) > 1e-6 || abs(round($core_width / $site_width) * $site_width - $core_width) > 1e-6} {
+  error "the fixed core $core_width x $core_height um is not whole sites and rows"
+}
+if {$core_width < $width_least || $core_height < $height_least} {
+  error "the fixed core $core_width x $core_height um is smaller than the macro plan ($width_least x $height_least um)"
+}
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]

@@ -234,6 +234,20 @@ def check_floorplan(design, settings, masters, taps_path):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     print(f"     core ({core[0]:.2f}, {core[1]:.2f}) to ({core[2]:.2f}, {core[3]:.2f}) um")
 
+    # Hold the die and core to the outline fixed at freeze
+    fixed_die = [float(value) for value in words(settings["die_size"])]
+    origin = [float(value) for value in words(settings["core_origin"])]
+    size = [float(value) for value in words(settings["core_size"])]
+    fixed_core = [origin[0], origin[1], origin[0] + size[0], origin[1] + size[1]]
+    placed = [die[0], die[1], die_width, die_height] + core
+    frozen = [0.0, 0.0] + fixed_die + fixed_core
+    report(
+        "outline",
+        all(abs(a - b) <= MANUFACTURING_GRID for a, b in zip(placed, frozen)),
+        f"die {die_width:.2f} x {die_height:.2f} um, core from ({core[0]:.2f}, {core[1]:.2f}) um, "
+        f"fixed at {fixed_die[0]:.2f} x {fixed_die[1]:.2f} um from ({origin[0]:.2f}, {origin[1]:.2f}) um",
+    )
+
     components = design["components"]
     unplaced = [name for name, component in components.items() if not component["placed"]]
     report("placed", not unplaced, f"{len(unplaced)} unplaced instances" + (f", such as {unplaced[0]}" if unplaced else ""))

@@ -1,5 +1,13 @@
 # Floorplan settings
 
+# Outline, fixed at RTL freeze. The plan derives it (Die size) from 4.170 mm2 of
+# cells and macros at 62% on a 1.5:1 die with a 20 um core margin; fixed, it stays put
+# when a later netlist change moves the cell area, and with it the macros, pins and
+# supply taps.
+set die_size {3231.90 2154.60}
+set core_origin {20.16 22.68}
+set core_size {3191.52 2109.24}
+
 # Core and macro plan
 set core_utilization 0.62
 set die_aspect 1.5
