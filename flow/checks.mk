@@ -62,3 +62,23 @@ check-ir:
 	  timeout $(CHECK_TIMEOUT) $(CHECK_PIN) openroad -no_splash -exit scripts/ir_shift.tcl >$(CHECKS)/ir.log 2>&1; \
 	  status=$$?; grep -v '^\[INFO ODB-' $(CHECKS)/ir.log; \
 	  if [ $$status -eq 124 ]; then echo "FAIL: shift IR drop timed out after $(CHECK_TIMEOUT) s"; fi; exit $$status
+
+# Clock tree levels of a routed layout at the slow corner, one session a mode: the
+# trees of clk and hclk level by level in functional mode, and the stagger path of
+# scan_clk in shift mode
+LEVELS_OUT ?= $(CHECKS)
+LEVELS_DB ?= $(BUILD)/final.odb
+LEVELS_SPEF ?= $(BUILD)/final_slow.spef
+
+.PHONY: clock-levels
+clock-levels:
+	@mkdir -p $(LEVELS_OUT)
+	@for mode in func shift; do \
+	  sdc=$(FUNC_SDC); if [ $$mode = shift ]; then sdc=$(SHIFT_SDC); fi; \
+	  log=$(LEVELS_OUT)/clock_levels_$$mode.log; \
+	  echo "Reading the clock trees of $(LEVELS_DB) in $$mode mode, log $$log"; \
+	  LEVELS_MODE=$$mode LEVELS_SDC=$$sdc LEVELS_DB=$(LEVELS_DB) LEVELS_SPEF=$(LEVELS_SPEF) \
+	    LEVELS_REPORT=$(LEVELS_OUT)/clock_levels_$$mode.txt \
+	    $(LAYOUT) scripts/clock_tree_levels.tcl >$$log 2>&1 || { grep -v "^\[INFO ODB-" $$log | tail -n 12; exit 1; }; \
+	  cat $(LEVELS_OUT)/clock_levels_$$mode.txt; \
+	done

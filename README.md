@@ -185,6 +185,7 @@ link to a roomy folder, or let the flow create it.
 | `make handoff` | GDS, abstract LEF, a Liberty view for each corner, netlist, SPEF, the mode constraints and the chain description, in `build/peq/handoff` |
 | `make check` | The floorplan and scan check of the placed design |
 | `make checks` | Hold-buffer area, crossings, clock trees at both corners and the shift IR drop, on the routed design |
+| `make clock-levels` | The clock trees of the routed design level by level at the slow corner, and the stagger path, in `build/peq/checks/clock_levels_*.txt` (`LEVELS_OUT` moves them); `scripts/clock_levels_table.py` sets the reports of two runs side by side |
 | `make -f tools/sim.mk check-reset-x check-bist-netlist check-shift` | Netlist simulations that sign-off does not make |
 | `make signoff` | A clean build to the hand-off views, then `signoff run` in full and all the checks above |
 
