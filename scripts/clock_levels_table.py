@@ -109,7 +109,7 @@ def table(header, rows):
     return "\n".join(lines)
 
 
-def summary(runs, group):
+def summary(runs, groups):
     figures = [
         ("Balance buffers", lambda g: sum(row["pin"].startswith("clock_balance_") for row in g["path"])),
         ("Tree root arrival, ns", lambda g: f"{g['path'][-1]['arrival']:.3f}"),
@@ -117,15 +117,16 @@ def summary(runs, group):
         ("Tree cells", lambda g: sum(level["cells"] for level in g["levels"])),
         ("Root to mean sink, ns", lambda g: f"{g['insertion']['mean'] - g['path'][-1]['arrival']:.3f}"),
         ("Leaves", lambda g: g["leaves"]),
-        ("Main leaf cells", lambda g: main_masters(g["leaf_masters"])),
+        ("Main leaf cell", lambda g: main_masters(g["leaf_masters"], 1)),
         ("Deepest level delay, mean, ns", lambda g: f"{g['levels'][-1]['delay_mean']:.3f}"),
         ("Sinks per leaf, mean", lambda g: f"{g['per_leaf']:.2f}"),
         ("Leaf half-perimeter, mean/max, um", lambda g: f"{g['span'][0]:.0f}/{g['span'][1]:.0f}"),
         ("Sink diameter, mean/max, um", lambda g: f"{g['span'][2]:.0f}/{g['span'][3]:.0f}"),
-        ("Insertion, mean/max, ns", lambda g: f"{g['insertion']['mean']:.3f}/{g['insertion']['max']:.3f}"),
+        ("Insertion, mean, ns", lambda g: f"{g['insertion']['mean']:.3f}"),
+        ("Insertion, max, ns", lambda g: f"{g['insertion']['max']:.3f}"),
     ]
-    header = ["Figure"] + [label for label, _ in runs]
-    rows = [[name] + [value(groups[group]) for _, (groups, _) in runs] for name, value in figures]
+    header = ["Figure"] + [f"{group} {label}" for group in groups for label, _ in runs]
+    rows = [[name] + [value(trees[group]) for group in groups for _, (trees, _) in runs] for name, value in figures]
     return table(header, rows)
 
 
@@ -169,9 +170,9 @@ def main():
     except (OSError, ValueError) as error:
         print(f"FAIL: {error}")
         return 1
+    print(summary(runs, args.groups) + "\n")
     for group in args.groups:
-        print(f"Group {group}\n")
-        print(summary(runs, group) + "\n")
+        print(f"Levels of {group}\n")
         print(levels(runs, group) + "\n")
     return 0
 
