@@ -13,6 +13,9 @@ SYNTHESIZE = $(PIN) gatesyn --run-record $(BUILD)/synth.run.json tools/synth.tcl
 # Layout stages, one Tcl script each
 LAYOUT = $(PIN) laypnr -threads $(THREADS) -no_splash -exit
 
+# Layout tool for the steps that keep cores and threads of their own: cores, threads
+layout_on = taskset -c $(1) laypnr -threads $(2) -no_splash -exit
+
 # Post-route repair by the layout tool's own command
 ROUTE_REPAIR_HOOK = tools/hooks/route_repair.tcl
 export ROUTE_REPAIR_HOOK
