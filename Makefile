@@ -129,24 +129,12 @@ ci:
 	$(MAKE) -f tools/sim.mk check-reset-x check-bist-netlist check-shift \
 	  NETSIM_NETLIST=$(BUILD)/final.v NETSIM_FINAL=$(BUILD)/final.v
 
-# Hand-off views: GDS, abstract, a timing view for each corner, netlist, SPEF, the
-# mode constraints, the chain description and the integration notes
-HANDOFF = $(BUILD)/handoff
-.PHONY: handoff
-handoff: $(HANDOFF)/peq_slow.lib $(HANDOFF)/peq_fast.lib $(BUILD)/final.gds
-	cp $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/scan_chains.json $(HANDOFF)/
-	cp constraints/*.sdc $(HANDOFF)/
-	cp doc/integration.rst doc/interface.rst $(HANDOFF)/
-	@ls -l $(HANDOFF)
-$(HANDOFF)/peq_%.lib: flow/handoff.tcl $(BUILD)/eco.odb $(HANDOFF)/peq_%.spef
-	HANDOFF_CORNER=$* HANDOFF_SPEF=$(HANDOFF)/peq_$*.spef $(LAYOUT) flow/handoff.tcl >$(HANDOFF)/$*.log 2>&1 || (tail -n 20 $(HANDOFF)/$*.log; false)
-
-# Scale the nominal extraction for each corner, as sign-off does, and keep the copies
-.PRECIOUS: $(HANDOFF)/peq_%.spef
-$(HANDOFF)/peq_%.spef: $(BUILD)/final.spef scripts/scale_spef.py
-	mkdir -p $(HANDOFF)
-	python3 scripts/scale_spef.py $< $(if $(filter slow,$*),$(SPEF_SCALE_SLOW),$(SPEF_SCALE_FAST)) $@
-$(HANDOFF)/peq.lef: $(HANDOFF)/peq_slow.lib ;
+# Hand-off views, their checks and the chain table. They run as a make of their own,
+# which takes the routed files as they stand, so that a build folder copied from a
+# finished run gives its hand-off without redoing a layout stage.
+.PHONY: handoff check-handoff check-views
+handoff check-handoff check-views:
+	$(MAKE) -f flow/handoff.mk $@
 
 # Sign-off from a clean build: the flow to GDS, the floorplan check, sign-off in every
 # mode and the project's own checks of the routed design and its netlist. Each step
@@ -157,6 +145,7 @@ signoff:
 	status=0; \
 	signoff run signoff/peq.toml -D build=$(BUILD) || status=1; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) check-handoff check-views || status=1; \
 	$(MAKE) -k -f tools/sim.mk check-reset-x check-bist-netlist check-shift \
 	  NETSIM_NETLIST=$(BUILD)/final.v NETSIM_FINAL=$(BUILD)/final.v || status=1; \
 	exit $$status

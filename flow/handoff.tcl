@@ -3,6 +3,7 @@
 source flow/settings/design.tcl
 set build $::env(BUILD)
 set corner $::env(HANDOFF_CORNER)
+set handoff $::env(HANDOFF)
 set_thread_count $::env(THREADS)
 
 # Read one corner alone, since with several loaded a view takes the slow delays
@@ -27,17 +28,17 @@ foreach lib $libs {
 }
 read_db $build/final.odb
 
-# Time the routed design in functional mode, with the corner's scaled extraction
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+# Time the routed design in functional mode, with the corner's scaled extraction.
+# The constraints are the hand-off ones without a driving cell on the clock ports,
+# because the model would count that cell into every arc.
+read_spef $handoff/peq_$corner.spef
+read_sdc $::env(HANDOFF_VIEW_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(HANDOFF_SPEF)
 report_worst_slack -max
 report_worst_slack -min
 
 # Write the timing view, and the abstract once
-file mkdir $build/handoff
-write_timing_model -library_name peq_$corner $build/handoff/peq_$corner.lib
+write_timing_model -library_name peq_$corner $handoff/peq_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build/handoff/peq.lef
+  write_abstract_lef -bloat_occupied_layers $handoff/peq.lef
 }

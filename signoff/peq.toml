@@ -208,3 +208,24 @@ build = "python3 tests/cases/faults/tie_pin.py $build/final.v SCD 0 'u_clocks\\.
 command = "make -f tools/sim.mk check-shift NETSIM_FINAL=$build/final.v NETSIM_BUILD=$build/netsim-fault"
 says = "SHIFT FAIL"
 needs = ["$build/final.v", "$build/scan_chains.json"]
+
+[[fault]]
+name = "handoff_clock_removed"
+build = "python3 tests/cases/faults/drop_clock.py $build/handoff/peq_func.sdc hclk"
+command = "python3 scripts/check_handoff.py --handoff $build/handoff --out $build/checks/handoff-fault --modes func --corners fast"
+says = "not applied as written"
+needs = ["$build/handoff/final.v", "$build/handoff/peq_fast.spef", "$build/handoff/peq_func.sdc"]
+
+[[fault]]
+name = "view_other_corner"
+build = "cp $build/handoff/peq_fast.lib $build/handoff/peq_slow.lib"
+command = "python3 scripts/check_views.py --handoff $build/handoff --views-sdc $build/handoff_work/views.sdc --out $build/checks/views-fault --corners slow"
+says = "FAIL slow"
+needs = ["$build/handoff/final.v", "$build/handoff/peq_slow.spef", "$build/handoff/peq_slow.lib", "$build/handoff/peq_fast.lib", "$build/handoff_work/views.sdc"]
+
+[[fault]]
+name = "abstract_pin_moved"
+build = "python3 tests/cases/faults/move_pin.py $build/handoff/peq.lef dm_valid north"
+command = "python3 scripts/check_abstract.py --lef $build/handoff/peq.lef --netlist $build/handoff/final.v --gds $build/handoff/final.gds --def $build/final.def --taps $build/power_taps.txt"
+says = "FAIL pin edges"
+needs = ["$build/handoff/peq.lef", "$build/handoff/final.v", "$build/handoff/final.gds", "$build/final.def", "$build/power_taps.txt"]
