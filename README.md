@@ -67,7 +67,12 @@ clocking, the interface guide, the bit-accurate model, the full RTL, the
 self-checking testbench and its mutants, the constraints of the four modes,
 and the flow at full size through detailed routing, a routed timing repair,
 GDS and the hand-off views with the integration notes of
-`doc/integration.rst` (`make handoff`, run on p21). The outline meets
+`doc/integration.rst` (`make handoff`, run on p21). The hand-off needs only a
+routed build folder, its mode constraints are resolved for the routed block
+and need no other file, and its own checks time them in OpenSTA alone at both
+corners, compare the timing views with the routed block at every budgeted
+port, and hold the abstract to the netlist, the pin plan, a free TopMetal2 and
+the supply taps (`runs/18_handoff_checks.rst`). The outline meets
 the 62% starting utilization, and global route ends with no gcell edge over
 capacity. The scan shift, four-state reset and memory BIST simulations pass on
 the routed netlist of p21, as do the project's IR, crossing, hold-buffer and
@@ -75,7 +80,7 @@ clock checks, and `make ci` runs all of them. Sign-off times the block with the 
 the routed repair closes setup and hold at the capacitance that sign-off gives
 each corner, with 0.112 ns of setup and 0.069 ns of hold slack left at
 sign-off. Every slew, load and fanout limit is met at sign-off. Sign-off's
-`faults` item gives each of the project's own checks a bad input, nine in
+`faults` item gives each of the project's own checks a bad input, twelve in
 all, and each fails on it.
 
 Open, with its figure in `signoff/pending`:
@@ -156,6 +161,14 @@ Known weaknesses of the verification:
   netlist equal to the synthesized one (rehearsal at `ee4c3d5`).
 - The locked throughput goals are stated for 12 lanes. The design has 6,
   chosen from the cell count, so those two goals stay open.
+- The timing views are written by the router's timer, whose clock tree
+  delays are shorter than OpenSTA's. Against the routed block in OpenSTA the
+  views read input hold up to 0.027 ns smaller and clock to output up to
+  0.021 ns shorter at the slow corner (p21). `make check-views` allows
+  0.030 ns, and the integration notes leave that margin to the top level.
+- The stand-alone slacks of the hand-off are 0.008 to 0.106 ns better than
+  sign-off's. The reference registers of the port budgets explain at most
+  0.008 ns of it, and the rest, likely the two extractions, was not traced.
 - The GDS carries filler cells but no metal or Activ fill, and sign-off's DRC
   did not check density or run the kit's extra rules, which it leaves out for
   a block of over 10,000 cells. Fill and the density check are left to the
@@ -182,7 +195,9 @@ link to a roomy folder, or let the flow create it.
 |---|---|
 | `make ci` | The test command: sign-off of the bench and its mutants, the flow at full size through detailed routing and its repair, with its misses held to `signoff/pending`, equivalence of the routed netlist with the RTL, early sign-off of the placed design, the floorplan and scan check, `make checks` and the three netlist simulations |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds` | The flow stage by stage, each from the checkpoint before it |
-| `make handoff` | GDS, abstract LEF, a Liberty view for each corner, netlist, SPEF, the mode constraints and the chain description, in `build/peq/handoff` |
+| `make handoff` | From a routed build folder: GDS, abstract LEF, a Liberty view for each corner, netlist, SPEF, the mode constraints resolved for the routed block, the chain description and table, and the integration notes, in `build/peq/handoff`, with the abstract checked and a list of what was written (2 minutes) |
+| `make check-handoff` | Each hand-off SDC on the hand-off netlist and SPEF at both corners, in OpenSTA alone (5 minutes) |
+| `make check-views` | Each timing view against the routed block at every budgeted port (2 minutes) |
 | `make check` | The floorplan and scan check of the placed design |
 | `make checks` | Hold-buffer area, crossings, clock trees at both corners and the shift IR drop, on the routed design |
 | `make -f tools/sim.mk check-reset-x check-bist-netlist check-shift` | Netlist simulations that sign-off does not make |
@@ -197,8 +212,9 @@ A stage is redone when the content of its inputs changes, not their dates.
 - `doc/interface.rst`: ports, streams, registers, resets, BIST and test mode,
   as a testbench sees them
 - `doc/integration.rst`: the hand-off views and what the chip's top level
-  provides: placement, supply taps, clock balance, port budgets, the scan
-  chain groups and fill
+  provides: placement, supply taps, clock balance, port budgets, the mode
+  constraints and timing views, the tester's reference for scan and BIST, and
+  fill, with the figures of the layout in one section
 - `doc/design_review.rst`: the review findings and the tests or runs that
   cover them
 - `runs/`: the table of runs and a record of each run that decided something
