@@ -36,6 +36,12 @@ takes the routed files as they stand:
 ``make check-handoff`` and ``make check-views`` time the hand-off in OpenSTA
 alone. Sign-off's ``faults`` item gives each of the three checks a bad input.
 
+In a fresh clone at ``b4007b2``, with a build folder that held only
+``final.odb``, ``final.def``, ``final.v``, ``final.spef``, ``final.gds``,
+``scan_chains.json`` and ``power_taps.txt`` of p21, ``make handoff`` ran no
+layout stage, took 1 min 54 s and wrote the same views, constraints, SPEF and
+chain table, byte for byte, as the build folder of this record.
+
 ==================================  ==============================  ==============
 Target                              Wall time (3 cores)             Result
 ==================================  ==============================  ==============
