@@ -101,7 +101,7 @@ abstract names TopVia2 only in the cumulative antenna ratio
 (``ANTENNAMAXCUTCAR``) of some west-edge inputs, which is a figure and not a
 shape. The check was seen to fail on a copy of ``peq.lef`` with ``dm_valid``
 moved to the north edge, on one with ``ahb_sel`` removed, and on one with a
-line it does not know (``runs/18_handoff_checks.rst``).
+line it does not know (``runs/21_handoff_checks.rst``).
 
 The layout carries filler cells but no metal or Activ fill. You must add fill
 over the block at the top level and check density there, because the block's
@@ -416,7 +416,7 @@ Figures of run p21
 These figures come from run p21, the flow at commit ``fbe3c28``, and from
 its sign-off (``runs/16_routed_clock_balance.rst``). The hand-off checks ran
 on the same layout at the commit that added them
-(``runs/18_handoff_checks.rst``).
+(``runs/21_handoff_checks.rst``).
 
 Clock arrival at the block's registers, in functional mode:
 

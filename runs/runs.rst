@@ -146,5 +146,5 @@ at the margin of o10. c1 balances p20's clock trees again after routing, and
 p21 is the flow at that commit. ar1 to ar3 are trials of a change to the RTL
 that was not taken. Their overflow is the count after the repair at global route.
 
-``18_handoff_checks.rst`` records the hand-off of p21 and its checks, which
+``21_handoff_checks.rst`` records the hand-off of p21 and its checks, which
 read p21's routed files and ran no layout stage.

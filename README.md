@@ -72,7 +72,7 @@ routed build folder, its mode constraints are resolved for the routed block
 and need no other file, and its own checks time them in OpenSTA alone at both
 corners, compare the timing views with the routed block at every budgeted
 port, and hold the abstract to the netlist, the pin plan, a free TopMetal2 and
-the supply taps (`runs/18_handoff_checks.rst`). The outline meets
+the supply taps (`runs/21_handoff_checks.rst`). The outline meets
 the 62% starting utilization, and global route ends with no gcell edge over
 capacity. The scan shift, four-state reset and memory BIST simulations pass on
 the routed netlist of p21, as do the project's IR, crossing, hold-buffer and
