@@ -139,11 +139,13 @@ handoff check-handoff check-views:
 # Sign-off from a clean build: the flow to GDS, the floorplan check, sign-off in every
 # mode and the project's own checks of the routed design and its netlist. Each step
 # runs even where one before it fails, and the target fails if any did.
+# SIGNOFF_ARGS passes options to sign-off, such as --record
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) route gds check handoff
 	status=0; \
-	signoff run signoff/peq.toml -D build=$(BUILD) || status=1; \
+	signoff run signoff/peq.toml -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) check-handoff check-views || status=1; \
 	$(MAKE) -k -f tools/sim.mk check-reset-x check-bist-netlist check-shift \
