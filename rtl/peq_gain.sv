@@ -393,6 +393,18 @@ module peq_gain #(
     end
   end
 
+  // pad the lane words for the lane counters
+  // The counters wrap at the last lane, so the padding is never read.
+  logic [43:0]        lane_word_read [2 ** LANE_BITS];
+
+  for (genvar i = 0; i < 2 ** LANE_BITS; i++) begin : gen_word_read
+    if (i < LANES) begin : gen_lane
+      assign lane_word_read[i] = lane_word[i];
+    end else begin : gen_pad
+      assign lane_word_read[i] = '0;
+    end
+  end
+
   assign q_first = &q_in_valid;
 
   // rotate the regressor ring
@@ -446,7 +458,7 @@ module peq_gain #(
   assign step_now = step_first || step_active;
   assign step_column_now = step_first ? 5'd0 : step_column;
   assign step_lane_now = step_first ? '0 : step_lane;
-  assign step_value = lane_word[step_lane_now][34:32];
+  assign step_value = lane_word_read[step_lane_now][34:32];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -477,6 +489,18 @@ module peq_gain #(
     end
   end
 
+  // pad the row shifts for the column counters
+  // The counters wrap at column 23, so the padding is never read.
+  logic [3:0]           shift_read [32];
+
+  for (genvar j = 0; j < 32; j++) begin : gen_shift_read
+    if (j < 24) begin : gen_column
+      assign shift_read[j] = shift[j];
+    end else begin : gen_pad
+      assign shift_read[j] = '0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gain_step <= '0;
@@ -491,10 +515,10 @@ module peq_gain #(
   logic signed [15:0] stream_q_i;
   logic signed [15:0] stream_q_q;
 
-  assign v_i = $signed({u_ring[0][7:0], 8'd0}) >>> shift[element_column];
-  assign v_q = $signed({u_ring[0][15:8], 8'd0}) >>> shift[element_column];
-  assign stream_q_i = lane_word[element_lane][15:0];
-  assign stream_q_q = lane_word[element_lane][31:16];
+  assign v_i = $signed({u_ring[0][7:0], 8'd0}) >>> shift_read[element_column];
+  assign v_q = $signed({u_ring[0][15:8], 8'd0}) >>> shift_read[element_column];
+  assign stream_q_i = lane_word_read[element_lane][15:0];
+  assign stream_q_q = lane_word_read[element_lane][31:16];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -799,7 +823,7 @@ module peq_gain #(
   logic [2:0]         mac3_mode;
 
   assign step_shift = (mac2_mode == MAC_QMAX) ? 6'(6'sd16 + 6'(signed'(gain_ze)))
-                                              : 6'(6'sd13 + 6'(signed'(gain_ze)) + 6'(shift[mac2_column]));
+                                              : 6'(6'sd13 + 6'(signed'(gain_ze)) + 6'(shift_read[mac2_column]));
   assign step_low_mask = ~(40'hff_ffff_ffff << step_shift);
   assign step_borrow_i = mac_sum_i[40] && (mac_sum_i[39:0] & step_low_mask) == 40'd0;
   assign step_borrow_q = mac_sum_q[34] && (40'($signed(mac_sum_q)) & step_low_mask) == 40'd0;
