@@ -54,7 +54,7 @@ equiv-rtl:
 	  --remove-port scan_out --threads $(EQUIV_THREADS) --findings $(EQUIV_WORK)/in/ref_findings.txt \
 	  -o $(EQUIV_WORK)/in/ref.v $(RTL) >$(EQUIV_WORK)/synth/ref.log 2>&1 || (tail -n 20 $(EQUIV_WORK)/synth/ref.log; false)
 
-# Stop at findings not yet reviewed, since golden_x: dont_care lets every x of the reference pass
+# Stop at findings not yet reviewed, such as a new x source, a latch or an undriven net of the reference
 	@echo "Equivalence: findings of the reference against tools/equiv_findings.txt"
 	grep -v -E '^(wire|memory|module|file|box|warning) ' $(EQUIV_WORK)/in/ref_findings.txt | LC_ALL=C sort >$(EQUIV_WORK)/synth/findings.txt
 	diff tools/equiv_findings.txt $(EQUIV_WORK)/synth/findings.txt
