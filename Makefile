@@ -119,7 +119,7 @@ check: $(BUILD)/check_floorplan.txt
 FLOW_GATE = python3 scripts/flow_gate.py --pending signoff/pending --slack $(BUILD)/eco_report.txt \
   --congestion $(BUILD)/global_route_congestion.rpt --router $(BUILD)/eco_drc_count.txt
 ci:
-	signoff run signoff/peq.toml --only lock,design,bench,mutants --out build/signoff-ci
+	signoff run signoff/peq.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
 	$(MAKE) route
 	$(FLOW_GATE)
 	$(EQUIVALENCE)
