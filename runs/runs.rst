@@ -127,6 +127,16 @@ p21    routed repair        +0.136 (C)   0         +0.096 C  0           0      
 ar1    routed repair        +0.042 (C)   0         +0.092 C  1 edge      0                 4.652        ``17_padded_reads_trial.rst``
 ar2    routed repair        -0.190 (C)   -1.91     +0.083 C  1 edge      0                 4.681        ``17_padded_reads_trial.rst``
 ar3    routed repair        -0.049 (C)   -0.14     +0.094 C  1 edge      0                 4.651        ``17_padded_reads_trial.rst``
+t1-a   routed repair        +0.112 (C)   0         +0.110 C  0           0                 4.652        ``19_planned_clock_tree.rst``
+t1-b   routed repair        -0.004 (C)   -0.00     n/a       n/a         0                 n/a          ``19_planned_clock_tree.rst``
+t2-a   routed repair        +0.117 (C)   0         +0.091 C  n/a         0                 n/a          ``19_planned_clock_tree.rst``
+t2-b   routed repair        -0.045 (C)   -0.06     +0.095 C  n/a         0                 n/a          ``19_planned_clock_tree.rst``
+t3-a   routed repair        +0.137 (C)   0         +0.101 C  n/a         0                 n/a          ``19_planned_clock_tree.rst``
+t3-b   routed repair        -0.177 (C)   -5.32     +0.095 C  n/a         0                 n/a          ``19_planned_clock_tree.rst``
+t4-a   routed repair        +0.216 (C)   0         +0.089 C  0           0                 4.650        ``19_planned_clock_tree.rst``
+t4-b   routed repair        +0.018 (C)   0         +0.096 C  0           0                 4.648        ``19_planned_clock_tree.rst``
+t5-a   routed repair        +0.186 (C)   0         +0.090 C  1 edge      0                 4.655        ``19_planned_clock_tree.rst``
+t5-b   routed repair        +0.038 (C)   0         +0.095 C  0           0                 4.639        ``19_planned_clock_tree.rst``
 =====  ===================  ===========  ========  ========  ==========  ================  ===========  ===========================
 
 Synthesis slack (run LC) is by ideal clocks and fan-out wire estimates before
@@ -143,6 +153,10 @@ change its routed repair, and p18, a clean build at commit ``21d763c``, is the
 flow's then. p19 adds the routed slew mend to p18's routed repair, o10 and
 o11 change p19's routed repair, and p20, from p19's checkpoints, is the flow
 at the margin of o10. c1 balances p20's clock trees again after routing, and
+Runs t1 to t5 try the planned clock tree from the tree stage on, each on
+p21's placement (a) and on ar1's, of the padded netlist (b). t5 is the flow
+committed at ``e45cc5c``. Their figures marked n/a were not kept.
+
 p21 is the flow at that commit. ar1 to ar3 are trials of a change to the RTL
 that was not taken. Their overflow is the count after the repair at global route.
 
