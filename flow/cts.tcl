@@ -186,7 +186,7 @@ dict for {key pins} $macro_ports {
   }
   set name clock_macro_[incr copies]
   set copy [odb::dbInst_create $block [$driver getMaster] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   foreach iterm [$copy getITerms] {
     if {[$iterm isInputSignal]} {
