@@ -186,17 +186,31 @@ check_placement
 route_changes $before "the corner repair" $build/corner_repair_congestion.rpt
 read_corner_parasitics corner_repair_after
 
-# Buffer at its driver each net that is left over the flow's slew limit at the
+# Buffer at its driver each net that is left over the routed slew limit at the
 # corners' capacitance, and route it again. The repairs above read such a net by
 # their own estimate of its wire, and the router may reroute a net that no repair
 # touched: in run p18 the corner repair's routing took the net of an sg13g2_a22oi_1 in
 # the capture channel from 51 fF to 195 fF, 825 um of wire round the lower capture
 # SRAM for a 270 um span, which read 2.55 ns here and 2.578 ns at sign-off, over the
 # cell's 2.507 ns limit.
+# The limit is tighter than the design's, since the flow and sign-off time slow
+# edges apart. Nets that must stay as drawn, the stagger chain's, are left out.
+set_max_transition $routed_slew_limit [current_design]
 for {set round 1} {$round <= $slew_mend_rounds} {incr round} {
   set nets [dict create]
   foreach pin [slew_violators] {
-    dict set nets [get_full_name [get_nets -of_objects [get_pins $pin]]] 1
+    set net [get_nets -of_objects [get_pins $pin]]
+    set kept 0
+    foreach iterm [[sta::sta_to_db_net $net] getITerms] {
+      if {[$iterm isOutputSignal] && [[$iterm getInst] isDoNotTouch]} {
+        set kept 1
+      }
+    }
+    if {$kept || [[sta::sta_to_db_net $net] isDoNotTouch]} {
+      puts "Kept as drawn: [get_full_name $net]"
+      continue
+    }
+    dict set nets [get_full_name $net] 1
   }
   puts "Nets over the slew limit, round $round: [dict size $nets]"
   if {[dict size $nets] == 0} {

@@ -41,6 +41,12 @@ set corner_capacitance {slow 1.12 fast 0.88}
 # read paths, which sizing cannot shorten), and sign-off's worst setup slack is
 # +0.119 ns (run o10, runs/15_routed_slew_and_margin.rst).
 set corner_setup_margin 0.35
+# Slew limit of the routed repairs. Sign-off read a BIST enable path of the padded
+# netlist 0.25 ns slower than the flow, most of it behind an sg13g2_inv_1 that drove
+# 229 fF with a 1.44 ns slew and an sg13g2_buf_2 behind a 0.36 ns one, so that the
+# flow's +0.038 ns was -0.215 ns there (trial t5). 358 pins were over 1.2 ns and 843
+# over 1.0 ns.
+set routed_slew_limit 1.0
 # Buffer put at the driver of a routed net over the slew limit
 set slew_mend_buffer sg13g2_buf_4
 set slew_mend_rounds 3
