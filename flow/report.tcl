@@ -25,6 +25,7 @@ foreach {layer adjustment} $route_layer_adjustments {
 # placement. Before routing, a global route that is not kept gives the congestion,
 # before the tree without the clocks.
 if {$stage eq "eco"} {
+  use_lef_cut_resistances
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $build/final.spef
   foreach {corner factor} $corner_capacitance {
@@ -33,6 +34,7 @@ if {$stage eq "eco"} {
   }
   set parasitics "extracted, with the capacitance scaled by [join $corner_capacitance { }]"
 } elseif {$stage eq "route"} {
+  use_lef_cut_resistances
   extract_parasitics -ext_model_file $rcx_rules -for_timing
   set parasitics "extracted"
 } elseif {$stage eq "global_route"} {

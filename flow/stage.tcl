@@ -44,6 +44,44 @@ proc read_corner_libraries {} {
   }
 }
 
+# Give the cut layers the tech LEF's resistances before an extraction. The platform's
+# RC file sets them ten times lower for its wire estimates, and sign-off extracts with
+# the LEF's, so that a routed path through many vias read 0.1 ns better here (run t6).
+proc use_lef_cut_resistances {} {
+  global tech_lef
+  set file [open $tech_lef]
+  set lines [split [read $file] "\n"]
+  close $file
+  set layer ""
+  set cut 0
+  set ohms [dict create]
+  foreach line $lines {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> value]} {
+      dict set ohms $layer $value
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+      set cut 0
+    }
+  }
+  set tech [ord::get_db_tech]
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "CUT"} {
+      continue
+    }
+    set name [$layer getName]
+    if {![dict exists $ohms $name]} {
+      error "tech LEF gives cut layer $name no resistance"
+    }
+    $layer setResistance [dict get $ohms $name]
+    puts "Cut layer $name: [dict get $ohms $name] ohm"
+  }
+}
+
 # Load a stage behind the clock tree: the SDC then takes port budgets from the tree
 proc load_clocked_stage {name {sdc_file ""}} {
   global build sdc rc_file
