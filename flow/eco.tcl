@@ -5,6 +5,7 @@ source flow/settings/place.tcl
 source flow/settings/route.tcl
 source flow/settings/cts.tcl
 load_clocked_stage route
+use_lef_cut_resistances
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $place_dont_use
 
@@ -173,6 +174,23 @@ proc buffer_at_driver {name} {
   puts "Buffered $name at its driver [get_full_name $drivers] ($x, $y)"
 }
 
+# Buffer a load pin at its own place, for a wire whose far end is slow while its
+# driver is not
+proc buffer_at_load {pin} {
+  global slew_mend_buffer
+  set iterm [sta::sta_to_db_pin [get_pins $pin]]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set location [list [microns $x] [microns $y]]
+  insert_buffer -load_pins [list $pin] -buffer_cell $slew_mend_buffer -location $location \
+    -buffer_name slew_mend -net_name slew_mend
+  puts "Buffered load $pin at ($location)"
+}
+
 # Size and buffer with the fill lifted, then fill again
 set before [cell_states]
 global_route -start_incremental
@@ -186,8 +204,8 @@ check_placement
 route_changes $before "the corner repair" $build/corner_repair_congestion.rpt
 read_corner_parasitics corner_repair_after
 
-# Buffer at its driver each net that is left over the routed slew limit at the
-# corners' capacitance, and route it again. The repairs above read such a net by
+# Buffer each net that is left over the routed slew limit at the corners'
+# capacitance, and route it again. The repairs above read such a net by
 # their own estimate of its wire, and the router may reroute a net that no repair
 # touched: in run p18 the corner repair's routing took the net of an sg13g2_a22oi_1 in
 # the capture channel from 51 fF to 195 fF, 825 um of wire round the lower capture
@@ -210,7 +228,15 @@ for {set round 1} {$round <= $slew_mend_rounds} {incr round} {
       puts "Kept as drawn: [get_full_name $net]"
       continue
     }
-    dict set nets [get_full_name $net] 1
+    set name [get_full_name $net]
+    if {![dict exists $nets $name]} {
+      dict set nets $name {}
+    }
+    if {[get_property [get_pins $pin] direction] eq "input"} {
+      dict lappend nets $name $pin
+    } else {
+      dict set nets $name driver
+    }
   }
   puts "Nets over the slew limit, round $round: [dict size $nets]"
   if {[dict size $nets] == 0} {
@@ -219,8 +245,15 @@ for {set round 1} {$round <= $slew_mend_rounds} {incr round} {
   set before [cell_states]
   global_route -start_incremental
   remove_fillers
-  foreach name [dict keys $nets] {
-    buffer_at_driver $name
+  # Buffer a slow far end at each of its few slow loads, and anything else at the driver
+  dict for {name loads} $nets {
+    if {"driver" in $loads || [llength [lsort -unique $loads]] > $slew_mend_load_pins} {
+      buffer_at_driver $name
+    } else {
+      foreach pin [lsort -unique $loads] {
+        buffer_at_load $pin
+      }
+    }
   }
   detailed_placement
   filler_placement $fill_cells

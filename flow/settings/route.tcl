@@ -50,6 +50,10 @@ set routed_slew_limit 1.0
 # Buffer put at the driver of a routed net over the slew limit
 set slew_mend_buffer sg13g2_buf_4
 set slew_mend_rounds 3
+# Most slow loads of one net that get a buffer each at their own place. A wire's far
+# end can stay slow behind any driver: in run t6 a sg13g2_buf_16 left 0.41 ns at two
+# store SRAMs' A_BIST_MEN pins, over their 0.38 ns limit at the fast corner.
+set slew_mend_load_pins 4
 
 # Balance buffers on the routed clock trees: rounds, and how early a group must be
 # to get one more (an sg13g2_buf_8 adds about 0.105 ns at the slow corner)
