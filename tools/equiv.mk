@@ -92,3 +92,53 @@ check-equiv-bad: equiv-netlist equiv-rtl
 	  elif [ $$status -eq 2 ] && grep -q 'Found difference' bad_run.log && grep -q "suspect: $$gate " bad_run.log; then \
 	    echo "Equivalence: the changed gate $$gate was found and named, without a trace"; \
 	  else echo "Equivalence: the changed netlist ended with $$status and no finding of $$gate"; false; fi
+
+# Surviving sign-off mutants, each proved against the RTL in its unit, and a caught
+# mutant of the same unit that has to fail the same proof
+
+MUTANT_BUILD ?= build/mutants
+MUTANT_CPUS ?= 12-14
+MUTANT_THREADS ?= 3
+MUTANT_WALL ?= 300
+MUTANT_WORK := $(shell realpath -m $(MUTANT_BUILD))
+MUTANT_PIN = taskset -c $(MUTANT_CPUS)
+MUTANT_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+.PHONY: check-mutants check-mutant-15 check-mutant-11-bad
+
+# Mutant proof: number, unit, exit the checker has to give
+define mutant_proof
+	@echo "Mutant $(1): copy of the RTL in $(MUTANT_WORK)/$(1)"
+	rm -rf $(MUTANT_WORK)/$(1) $(MUTANT_WORK)/mutant_$(1) $(MUTANT_WORK)/in/stages_$(1)
+	mkdir -p $(MUTANT_WORK)/$(1) $(MUTANT_WORK)/mutant_$(1) $(MUTANT_WORK)/in
+	python3 tests/cases/mutants/make_mutant.py $(1) --out $(MUTANT_WORK)/$(1)/rtl
+
+	@echo "Mutant $(1): reference of $(2) from the RTL"
+	$(MUTANT_PIN) gatesyn ref --top $(2) --lib $(MUTANT_LIBERTY) --threads $(MUTANT_THREADS) \
+	  --findings $(MUTANT_WORK)/in/ref_$(2)_findings.txt -o $(MUTANT_WORK)/in/ref_$(2).v $(RTL) \
+	  >$(MUTANT_WORK)/$(1)/ref.log 2>&1 || (tail -n 20 $(MUTANT_WORK)/$(1)/ref.log; false)
+
+	@echo "Mutant $(1): synthesis of $(2) from the copy, with stages"
+	BUILD=$(MUTANT_WORK)/$(1) EQUIV_UNIT=$(2) EQUIV_STAGES=$(MUTANT_WORK)/in/stages_$(1) THREADS=$(MUTANT_THREADS) \
+	  RTL="$$(ls $(MUTANT_WORK)/$(1)/rtl/*.sv)" $(MUTANT_PIN) gatesyn tools/equiv_unit_synth.tcl \
+	  >$(MUTANT_WORK)/$(1)/synth.log 2>&1 || (tail -n 20 $(MUTANT_WORK)/$(1)/synth.log; false)
+	cp $(MUTANT_WORK)/$(1)/synth.v $(MUTANT_WORK)/in/mutant_$(1).v
+
+	@echo "Mutant $(1): proof against the RTL, which has to end with exit $(3)"
+	sed -e "s|@LIBERTY@|['$(MUTANT_LIBERTY)']|" -e 's|@UNIT@|$(2)|g' -e 's|@NUMBER@|$(1)|g' \
+	  -e 's|@THREADS@|$(MUTANT_THREADS)|' -e 's|@WALL@|$(MUTANT_WALL)|' tools/equiv_mutant.yaml >$(MUTANT_WORK)/mutant_$(1).yaml
+	cd $(MUTANT_WORK) && status=0 && { $(MUTANT_PIN) eqcheck --config mutant_$(1).yaml >mutant_$(1).log 2>&1 || status=$$?; } ; \
+	  grep -E 'Found difference|Verdict' mutant_$(1).log; \
+	  if [ $$status -eq $(3) ]; then echo "MUTANT $(1) PASS: exit $$status as expected"; \
+	  else echo "MUTANT $(1) FAIL: exit $$status, expected $(3)"; false; fi
+endef
+
+# Stagger gate with its test enable tied low: equal to the RTL in every mode
+check-mutant-15:
+	$(call mutant_proof,15,peq_clocks,0)
+
+# Stagger chain cut inside step 1, which the scan run catches: has to differ
+check-mutant-11-bad:
+	$(call mutant_proof,11,peq_clocks,1)
+
+check-mutants: check-mutant-15 check-mutant-11-bad
