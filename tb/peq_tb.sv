@@ -294,6 +294,28 @@ module peq_tb;
     if (!condition) fail(message);
   endtask
 
+  // Hold every reset pulse to the interface: rst_n low across two rising edges of clk,
+  // or one of scan_clk in test mode. Registers that clear on such an edge alone, and
+  // not at once, rely on it.
+  int reset_edges = 0;
+  bit reset_pulsed = 1'b0;
+
+  always @(negedge rst_n) begin
+    reset_edges = 0;
+    reset_pulsed = 1'b1;
+  end
+
+  always @(posedge clk) if (!rst_n && !test_mode) reset_edges++;
+  always @(posedge scan_clk) if (!rst_n && test_mode) reset_edges++;
+
+  always @(posedge rst_n) begin
+    if (reset_pulsed) begin
+      check(reset_edges >= (test_mode ? 1 : 2),
+            $sformatf("rst_n low across %0d rising edges of %s, fewer than the interface requires",
+                      reset_edges, test_mode ? string'("scan_clk") : string'("clk")));
+    end
+  end
+
   // watchdog
   initial begin
     #1;
