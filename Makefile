@@ -58,7 +58,7 @@ $(BUILD)/power_taps.txt: $(BUILD)/pdn.odb ;
 $(eval $(call stage,global_place,$(BUILD)/pdn.odb,$(SETTINGS)/place.tcl $(SETTINGS)/floorplan.tcl))
 $(eval $(call stage,scan_balance,$(BUILD)/global_place.odb,$(SETTINGS)/scan.tcl))
 $(eval $(call stage,scan_stitch,$(BUILD)/scan_balance.odb,$(SETTINGS)/scan.tcl $(SETTINGS)/place.tcl))
-$(eval $(call stage,place,$(BUILD)/scan_stitch.odb,$(SETTINGS)/place.tcl))
+$(eval $(call stage,place,$(BUILD)/scan_stitch.odb,$(SETTINGS)/place.tcl $(SETTINGS)/floorplan.tcl))
 place: $(BUILD)/place.odb $(BUILD)/place_report.txt $(BUILD)/placed.png
 $(BUILD)/scan_chains.json: $(BUILD)/scan_stitch.odb ;
 $(BUILD)/placed.def: $(BUILD)/place.odb ;

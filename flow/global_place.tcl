@@ -125,6 +125,9 @@ foreach strip $strips {
 global_placement -density $place_density
 report_design_area
 
+# Put the SRAM read registers at the SRAM outputs before the chains take their order
+place_read_registers [expr {$macro_halo + $read_register_gap}]
+
 # Lift the fences: later placement and repairs are free
 foreach {group region} $fences {
   foreach inst [$group getInsts] {

@@ -2,6 +2,7 @@
 
 source flow/stage.tcl
 source flow/settings/place.tcl
+source flow/settings/floorplan.tcl
 load_stage scan_stitch
 
 set_dont_use $place_dont_use
@@ -9,6 +10,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# Give each tied pin its own tie cell beside it. With one tie cell for the registers
+# without a reset, the repairs drew a buffer tree 54 cells deep from it, whose slews
+# the flow's timer leaves unchecked on a constant net and sign-off read at up to
+# 2.8 ns at the read registers of store SRAM 6 (run t7).
+repair_tie_fanout -separation $tie_separation
 
 # Buffer the ports, since sign-off wants a buffer at each port that switches
 buffer_ports
@@ -45,6 +52,9 @@ if {$place_timing_driven} {
 } else {
   global_placement -incremental -density $place_density
 }
+
+# Put the SRAM read registers back at the SRAM outputs, which the placement moved
+place_read_registers [expr {$macro_halo + $read_register_gap}]
 
 # Repair slew, load and fanout, the scan enable tree among them
 estimate_parasitics -placement

@@ -82,6 +82,86 @@ proc use_lef_cut_resistances {} {
   }
 }
 
+# Put each SRAM's read registers, and a gate between, just outside the halo in front
+# of the data output that they capture. Placed by their fan-out alone, store SRAM 5's
+# registers stood 540 um from its outputs, and that wire took 0.3 ns of a path whose
+# SRAM access alone is 6.8 ns (run t6).
+proc is_read_register {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[regexp {^sg13g2_s?df} $master] && [regexp {\.(a_|b_)?read_data\\?\[} [$inst getName]]}]
+}
+
+proc place_read_registers {gap} {
+  set block [ord::get_db_block]
+  set gap [dbu $gap]
+  set moved 0
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    set box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || ![string match *DOUT* [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        error "no place for [$macro getName]/[[$iterm getMTerm] getName]"
+      }
+
+      # Find the registers, directly or behind one gate
+      set cells {}
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {$inst eq $macro} {
+          continue
+        }
+        if {[is_read_register $inst]} {
+          lappend cells $inst
+          continue
+        }
+        if {[[$inst getMaster] isBlock]} {
+          continue
+        }
+        foreach output [$inst getITerms] {
+          set next [$output getNet]
+          if {![$output isOutputSignal] || $next eq "NULL"} {
+            continue
+          }
+          foreach second [$next getITerms] {
+            if {[is_read_register [$second getInst]]} {
+              lappend cells [$second getInst] $inst
+            }
+          }
+        }
+      }
+
+      # Place them beyond the nearest edge of the SRAM
+      set sides [list [expr {$y - [$box yMin]}] bottom [expr {[$box yMax] - $y}] top \
+        [expr {$x - [$box xMin]}] left [expr {[$box xMax] - $x}] right]
+      set side [lindex [lsort -real -stride 2 -index 0 $sides] 1]
+      foreach cell [lsort -unique $cells] {
+        set cell_box [$cell getBBox]
+        set width [expr {[$cell_box xMax] - [$cell_box xMin]}]
+        set height [expr {[$cell_box yMax] - [$cell_box yMin]}]
+        switch $side {
+          bottom { $cell setLocation [expr {$x - $width / 2}] [expr {[$box yMin] - $gap - $height}] }
+          top { $cell setLocation [expr {$x - $width / 2}] [expr {[$box yMax] + $gap}] }
+          left { $cell setLocation [expr {[$box xMin] - $gap - $width}] [expr {$y - $height / 2}] }
+          right { $cell setLocation [expr {[$box xMax] + $gap}] [expr {$y - $height / 2}] }
+        }
+        $cell setPlacementStatus PLACED
+        incr moved
+      }
+    }
+  }
+  puts "Read registers and their gates placed in front of the SRAM outputs: $moved"
+  if {$moved == 0} {
+    error "no SRAM read register found"
+  }
+}
+
 # Load a stage behind the clock tree: the SDC then takes port budgets from the tree
 proc load_clocked_stage {name {sdc_file ""}} {
   global build sdc rc_file

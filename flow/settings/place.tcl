@@ -15,6 +15,10 @@ set keep_cells {sg13g2_dlygate*}
 set place_timing_driven 1
 set place_repair_timing 1
 set place_setup_margin 0.1
+# Gap from each tie cell to the pin it ties
+set tie_separation 1.0
+# Distance of the SRAM read registers from the SRAM's halo
+set read_register_gap 1.0
 
 # Routing estimate
 set route_skip_fanout 1000
