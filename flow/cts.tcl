@@ -184,13 +184,48 @@ dict for {key pins} $macro_ports {
   if {$chosen eq ""} {
     error "every leaf of the read registers of [$macro getName] port $port has a full parent"
   }
+  # Tap the tree above the leaf's parent, through an even number of inverters, so that
+  # the SRAM's clock leads its read registers'
+  set tap $parent
+  set net_up $parent
+  set levels 0
+  set inversions 0
+  while {$levels < 4} {
+    set output [$net_up getFirstOutput]
+    if {$output eq "NULL" || ![string match clkbuf_* [[$output getInst] getName]]} {
+      break
+    }
+    set up ""
+    foreach iterm [[$output getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set up [$iterm getNet]
+      }
+    }
+    if {$up eq ""} {
+      break
+    }
+    if {[string match *_inv_* [[[$output getInst] getMaster] getName]]} {
+      incr inversions
+    }
+    incr levels
+    set net_up $up
+    if {$inversions % 2 == 0 && [llength [$net_up getITerms]] - 1 < $cts_cluster_size} {
+      set tap $net_up
+      set lead $levels
+      if {$levels >= $macro_clock_lead_levels} {
+        break
+      }
+    }
+  }
+  set lead [expr {$tap eq $parent ? 0 : $lead}]
+
   set name clock_macro_[incr copies]
   set copy [odb::dbInst_create $block [$driver getMaster] $name]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   foreach iterm [$copy getITerms] {
     if {[$iterm isInputSignal]} {
-      $iterm connect $parent
+      $iterm connect $tap
     } elseif {[$iterm isOutputSignal]} {
       $iterm connect $net
     }
@@ -207,8 +242,8 @@ dict for {key pins} $macro_ports {
   foreach pin $pins {
     $pin connect $net
   }
-  puts [format "%s port %s: %s in front of the pins, on %s, whose leaf %s is the nearest of %d read registers' leaves (%.0f um)" \
-    [$macro getName] $port $name [$parent getName] [$driver getName] [llength [lsort -unique -index 1 $candidates]] [microns $distance]]
+  puts [format "%s port %s: %s in front of the pins, on %s, %d levels above the parent of leaf %s, the nearest of %d read registers' leaves (%.0f um)" \
+    [$macro getName] $port $name [$tap getName] $lead [$driver getName] [llength [lsort -unique -index 1 $candidates]] [microns $distance]]
 }
 
 estimate_parasitics -placement

@@ -46,6 +46,12 @@ set cts_useful_skew 0.0
 set macro_clock_pins {A_CLK A_BIST_CLK B_CLK B_BIST_CLK}
 set macro_master_pattern {^RM_IHPSG13_}
 set macro_copy_gap 12.0
+# Tree levels by which an SRAM's clock leads its read registers' leaves, rounded up to
+# an even number of inverters. Hung at the leaf's parent, the SRAMs came up to 0.22 ns
+# after the registers that capture their 6.8 ns read, and the store SRAMs' read paths
+# missed setup by up to 0.053 ns (runs t7 and t8). The lead also relaxes hold at the
+# SRAM inputs, whose delay cells had lengthened the BIST enable paths.
+set macro_clock_lead_levels 1
 
 # Repair behind the tree. The lanes' side multiplier paths lose about 0.3 ns from the
 # tree stage's estimate to the routed extraction, more than the routed repair can win
