@@ -174,21 +174,29 @@ proc buffer_at_driver {name} {
   puts "Buffered $name at its driver [get_full_name $drivers] ($x, $y)"
 }
 
-# Buffer a load pin at its own place, for a wire whose far end is slow while its
-# driver is not
-proc buffer_at_load {pin} {
+# Buffer slow load pins of one net at their own place: one buffer at the middle of
+# the given pins, for a wire whose far end is slow while its driver is not
+proc buffer_at_loads {pins} {
   global slew_mend_buffer
-  set iterm [sta::sta_to_db_pin [get_pins $pin]]
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lappend xs $x
+    lappend ys $y
   }
+  set x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
+  set y [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
   set location [list [microns $x] [microns $y]]
-  insert_buffer -load_pins [list $pin] -buffer_cell $slew_mend_buffer -location $location \
+  insert_buffer -load_pins $pins -buffer_cell $slew_mend_buffer -location $location \
     -buffer_name slew_mend -net_name slew_mend
-  puts "Buffered load $pin at ($location)"
+  puts "Buffered [llength $pins] loads at ($location): [lindex $pins 0]"
 }
 
 # Size and buffer with the fill lifted, then fill again
@@ -245,14 +253,18 @@ for {set round 1} {$round <= $slew_mend_rounds} {incr round} {
   set before [cell_states]
   global_route -start_incremental
   remove_fillers
-  # Buffer a slow far end at each of its few slow loads, and anything else at the driver
+  # Buffer a slow driver at its place, a few slow loads each at theirs, and more of
+  # them with one buffer in their middle
   dict for {name loads} $nets {
-    if {"driver" in $loads || [llength [lsort -unique $loads]] > $slew_mend_load_pins} {
+    set loads [lsort -unique $loads]
+    if {"driver" in $loads} {
       buffer_at_driver $name
-    } else {
-      foreach pin [lsort -unique $loads] {
-        buffer_at_load $pin
+    } elseif {[llength $loads] <= $slew_mend_load_pins} {
+      foreach pin $loads {
+        buffer_at_loads [list $pin]
       }
+    } else {
+      buffer_at_loads $loads
     }
   }
   detailed_placement

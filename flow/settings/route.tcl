@@ -50,9 +50,11 @@ set routed_slew_limit 1.0
 # Buffer put at the driver of a routed net over the slew limit
 set slew_mend_buffer sg13g2_buf_4
 set slew_mend_rounds 3
-# Most slow loads of one net that get a buffer each at their own place. A wire's far
-# end can stay slow behind any driver: in run t6 a sg13g2_buf_16 left 0.41 ns at two
-# store SRAMs' A_BIST_MEN pins, over their 0.38 ns limit at the fast corner.
+# Most slow loads of one net that get a buffer each at their own place, where more
+# share one in their middle. A wire's far end can stay slow behind any driver: in run
+# t6 a sg13g2_buf_16 left 0.41 ns at two store SRAMs' A_BIST_MEN pins, over their
+# 0.38 ns limit at the fast corner, and in t7 the slew mend buffered a tie cell's net
+# at its driver while 13 reset pins at its far end stayed at 2.8 ns.
 set slew_mend_load_pins 4
 
 # Balance buffers on the routed clock trees: rounds, and how early a group must be
