@@ -81,9 +81,9 @@ Review of the two-column floorplan
 ===  ========  ==========================================  ==========================================  ==========================================
 ID   Severity  Failing case                                Fix                                         Covered by
 ===  ========  ==========================================  ==========================================  ==========================================
-F1   medium    The floorplan starts at 52.7% utilization   A macro plan that fits the 62% core was     Run p8; open in ``signoff/pending``
-               against 62%, because the store column sets  tried and overflowed global route (5,354
-               the core height                             gcell edges), so the miss is listed
+F1   medium    The floorplan starts at 52.7% utilization   A macro plan that fits the 62% core was     Run p8; closed by the one-column plan,
+               against 62%, because the store column sets  tried and overflowed global route (5,354    61.9% at the floorplan (run p17,
+               the core height                             gcell edges), so the miss is listed         ``make check``)
 F2   medium    The stagger floor derated only the step.    Step 2 has 25 stages, 0.24 ns more at the   Gap between groups at the flops at both
                The unshared clock paths of groups 1 and 2  fast corner; the plan's floor counts the    corners (``make check-clocks``)
                take the derate against each other, which   unshared paths
@@ -116,3 +116,49 @@ findings are kept with those runs in ``runs/12_one_lane_column.rst``. Two of
 them hold for the adopted plan as well, and it answers both: the chip budgets
 its own drop up to the taps (G4, ``doc/plan.rst``, IR drop budget), and the
 plan states the cell count at synthesis (G8).
+
+Closure findings
+----------------
+
+The findings below came from reading the routed block of p21, its clock
+trees and its sign-off, ahead of the hand-off.
+
+===  ========  ==========================================  ==========================================  ==========================================
+ID   Severity  Failing case                                Fix                                         Covered by
+===  ========  ==========================================  ==========================================  ==========================================
+C1   medium    The locked throughput goals were stated     The limits state 216 cycles a symbol and    Sign-off ``goals`` on the closing layout
+               for 12 lanes, so the 6-lane design could    27,648 a burst at 6 lanes, and the pending  (bench run ``test=workload``)
+               not meet them                               list is empty
+C2   medium    The floorplan derived the die from each     The die and core are fixed at freeze in     Floorplan check ``outline``, seen to fail
+               netlist's cell area, so any netlist change  ``flow/settings/floorplan.tcl``             on a DEF with another die
+               moved the macros, pins and supply taps
+C3   high      The clock insertion rested on the tree      The tree is planned in the settings:        Runs t1 to t5 on p21's and the padded
+               builder's choice of leaves; 281 more cells  trunk, root, tree and leaf cells, cluster   netlist (``runs/19_planned_clock_tree.rst``);
+               took it from 2.646 to 3.086 ns              size and span                               ``make check-clocks`` on the closing layout
+C4   high      An SRAM could be clocked 0.45 ns after the  Each SRAM port hangs on a copy of its read  SRAM pin arrivals in ``make clock-levels``;
+               registers that capture its output           registers' nearest leaf                     setup at sign-off
+C5   medium    ``lane_word`` and ``shift`` were read past  Reads by counter go through views padded    Proof of the synthesis netlist without an
+               their ends, so the RTL gave x and the       with zeros                                  x don't-care (``make check-equiv``); bench
+               proof let the netlist take any value there                                              and mutants at sign-off
+C6   medium    Coverage was not judged in CI               ``make ci`` runs sign-off's ``coverage``    ``make ci``
+C7   medium    The hand-off constraints sourced the        Mode constraints written from the routed    ``make check-handoff`` in a timing session
+               sign-off command's helper, which the chip   database with every reference resolved      with the hand-off files alone
+               team does not have
+C8   high      Sign-off read a BIST enable path 0.25 ns    The routed repairs hold slews to 1.0 ns,    Setup and slew at sign-off on the closing
+               slower than the flow, behind slews of up    and buffer a slow far end at its loads      layout (``runs/24_closure.rst``)
+               to 1.44 ns (-0.215 ns, trial t5)
+C9   high      The flow extracted with the platform RC     The flow extracts with the tech LEF's cut   Trial t6 timed both ways
+               file's cut resistances, ten times below     resistances, as sign-off does               (``runs/24_closure.rst``); setup at
+               the tech LEF's, and read a store SRAM read                                              sign-off on the closing layout
+               path 0.10 ns better than sign-off
+C10  high      One tie cell held the registers without a   Each tied pin has its own tie cell          Slew at sign-off on the closing layout
+               reset, behind a buffer tree 54 cells deep
+               whose 2.8 ns slews only sign-off checked
+C11  high      Store SRAM read registers stood up to       Read registers are placed at their SRAM's   Setup at sign-off on the closing layout
+               540 um from their SRAM, which was clocked   outputs, and the SRAM clock taps the tree
+               up to 0.22 ns after them                    a level above their leaves
+C12  medium    Four mutants survived                       Mutant 15 proved equal to the RTL in the    ``make check-mutants`` and bench run
+                                                           clock unit; a bench check refuses the       ``test=resets`` (``runs/23_surviving_mutants.rst``);
+                                                           short reset that mutant 90 needs; 6 and     6 and 104 open
+                                                           104 rest on reasoning
+===  ========  ==========================================  ==========================================  ==========================================
