@@ -403,7 +403,8 @@ def stage_pairs(netlist, declared):
     pattern = re.compile(rf"^(?P<path>(.*\.)?(?P<sync>{names}))\.(?P<stage>meta|stable)(?P<bit>\[\d+\])?(\$.*)?$")
     for instance in netlist.instances:
         match = pattern.match(instance)
-        if match:
+        # A tie cell can take its load's name
+        if match and netlist.is_flop(instance):
             key = (match.group("path"), match.group("bit") or "", match.group("sync"))
             if match.group("stage") in stages[key]:
                 raise CheckError(f"two {match.group('stage')} flops for {match.group('path')}{match.group('bit') or ''}")
