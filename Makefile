@@ -123,6 +123,7 @@ ci:
 	$(MAKE) route
 	$(FLOW_GATE)
 	$(EQUIVALENCE)
+	$(MAKE) check-mutants
 	signoff run signoff/peq.toml --early $(BUILD)/placed.def
 	$(MAKE) check
 	$(MAKE) checks
@@ -148,6 +149,7 @@ signoff:
 	signoff run signoff/peq.toml -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) check-handoff check-views || status=1; \
+	$(MAKE) check-mutants || status=1; \
 	$(MAKE) -k -f tools/sim.mk check-reset-x check-bist-netlist check-shift \
 	  NETSIM_NETLIST=$(BUILD)/final.v NETSIM_FINAL=$(BUILD)/final.v || status=1; \
 	exit $$status
