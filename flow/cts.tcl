@@ -184,13 +184,17 @@ dict for {key pins} $macro_ports {
   if {$chosen eq ""} {
     error "every leaf of the read registers of [$macro getName] port $port has a full parent"
   }
-  # Tap the tree above the leaf's parent, through an even number of inverters, so that
-  # the SRAM's clock leads its read registers'
+  # Tap the tree the given levels above the leaf's parent, so that the SRAM's clock
+  # leads its read registers'. A copy of the leaf keeps its polarity above an even
+  # number of inverters, and a cell of the other polarity takes its place above an odd
+  # one.
   set tap $parent
+  set copy_master [$driver getMaster]
+  set lead 0
   set net_up $parent
-  set levels 0
   set inversions 0
-  while {$levels < 4} {
+  set levels [expr {[regexp $macro_clock_lead_pattern [[$macro getMaster] getName]] ? $macro_clock_lead_levels : 0}]
+  for {set level 1} {$level <= $levels} {incr level} {
     set output [$net_up getFirstOutput]
     if {$output eq "NULL" || ![string match clkbuf_* [[$output getInst] getName]]} {
       break
@@ -201,26 +205,23 @@ dict for {key pins} $macro_ports {
         set up [$iterm getNet]
       }
     }
-    if {$up eq ""} {
+    if {$up eq "" || [llength [$up getITerms]] - 1 >= $cts_cluster_size} {
       break
     }
     if {[string match *_inv_* [[[$output getInst] getMaster] getName]]} {
       incr inversions
     }
-    incr levels
     set net_up $up
-    if {$inversions % 2 == 0 && [llength [$net_up getITerms]] - 1 < $cts_cluster_size} {
-      set tap $net_up
-      set lead $levels
-      if {$levels >= $macro_clock_lead_levels} {
-        break
-      }
-    }
+    set tap $up
+    set lead $level
   }
-  set lead [expr {$tap eq $parent ? 0 : $lead}]
+  set leaf_inverts [string match *_inv_* [[$driver getMaster] getName]]
+  if {$inversions % 2} {
+    set copy_master [[ord::get_db] findMaster [expr {$leaf_inverts ? $macro_copy_buffer : $macro_copy_inverter}]]
+  }
 
   set name clock_macro_[incr copies]
-  set copy [odb::dbInst_create $block [$driver getMaster] $name]
+  set copy [odb::dbInst_create $block $copy_master $name]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   foreach iterm [$copy getITerms] {
@@ -242,8 +243,8 @@ dict for {key pins} $macro_ports {
   foreach pin $pins {
     $pin connect $net
   }
-  puts [format "%s port %s: %s in front of the pins, on %s, %d levels above the parent of leaf %s, the nearest of %d read registers' leaves (%.0f um)" \
-    [$macro getName] $port $name [$tap getName] $lead [$driver getName] [llength [lsort -unique -index 1 $candidates]] [microns $distance]]
+  puts [format "%s port %s: %s %s in front of the pins, on %s, %d levels above the parent of leaf %s, the nearest of %d read registers' leaves (%.0f um)" \
+    [$macro getName] $port $name [$copy_master getName] [$tap getName] $lead [$driver getName] [llength [lsort -unique -index 1 $candidates]] [microns $distance]]
 }
 
 estimate_parasitics -placement

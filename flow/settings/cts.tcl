@@ -46,12 +46,18 @@ set cts_useful_skew 0.0
 set macro_clock_pins {A_CLK A_BIST_CLK B_CLK B_BIST_CLK}
 set macro_master_pattern {^RM_IHPSG13_}
 set macro_copy_gap 12.0
-# Tree levels by which an SRAM's clock leads its read registers' leaves, rounded up to
-# an even number of inverters. Hung at the leaf's parent, the SRAMs came up to 0.22 ns
-# after the registers that capture their 6.8 ns read, and the store SRAMs' read paths
-# missed setup by up to 0.053 ns (runs t7 and t8). The lead also relaxes hold at the
-# SRAM inputs, whose delay cells had lengthened the BIST enable paths.
+# Tree levels by which an SRAM's clock leads its read registers' leaves. Hung at the
+# leaf's parent, the SRAMs came up to 0.22 ns after the registers that capture their
+# 6.8 ns read, and the store SRAMs' read paths missed setup by up to 0.053 ns (runs t7
+# and t8). Led through an even number of inverters, up to two levels, they came
+# 0.70 ns before the latest flop, over the 0.5 ns skew limit (t9).
 set macro_clock_lead_levels 1
+# SRAMs whose clock leads: the store SRAMs, whose read paths missed. Led as well, the
+# lane SRAMs became the earliest sinks of clk, 0.2 ns before the mean, and took its
+# skew to 0.515 ns (t10).
+set macro_clock_lead_pattern {^RM_IHPSG13_1P_512x64_}
+set macro_copy_buffer sg13g2_buf_4
+set macro_copy_inverter sg13g2_inv_4
 
 # Repair behind the tree. The lanes' side multiplier paths lose about 0.3 ns from the
 # tree stage's estimate to the routed extraction, more than the routed repair can win
