@@ -174,8 +174,8 @@ proc buffer_at_driver {name} {
   puts "Buffered $name at its driver [get_full_name $drivers] ($x, $y)"
 }
 
-# Buffer slow load pins of one net at their own place: one buffer at the middle of
-# the given pins, for a wire whose far end is slow while its driver is not
+# Buffer slow load pins of one net at their own place, for a wire whose far end is
+# slow while its driver is not
 proc buffer_at_loads {pins} {
   global slew_mend_buffer
   set xs {}
@@ -191,9 +191,17 @@ proc buffer_at_loads {pins} {
     lappend xs $x
     lappend ys $y
   }
-  set x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
-  set y [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
-  set location [list [microns $x] [microns $y]]
+  # Place it at the pin nearest their middle, since the middle can lie in an SRAM
+  set middle_x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
+  set middle_y [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
+  set nearest ""
+  foreach x $xs y $ys {
+    set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $x $y]
+    }
+  }
+  set location [list [microns [lindex $nearest 1]] [microns [lindex $nearest 2]]]
   insert_buffer -load_pins $pins -buffer_cell $slew_mend_buffer -location $location \
     -buffer_name slew_mend -net_name slew_mend
   puts "Buffered [llength $pins] loads at ($location): [lindex $pins 0]"

@@ -49,7 +49,9 @@ set corner_setup_margin 0.35
 set routed_slew_limit 1.0
 # Buffer put at the driver of a routed net over the slew limit
 set slew_mend_buffer sg13g2_buf_4
-set slew_mend_rounds 3
+# Rounds of the slew mend. Each round routes its buffers' nets again, and in t10 the
+# third round left 63 pins over the limit, two store SRAM pins among them at sign-off.
+set slew_mend_rounds 6
 # Most slow loads of one net that get a buffer each at their own place, where more
 # share one in their middle. A wire's far end can stay slow behind any driver: in run
 # t6 a sg13g2_buf_16 left 0.41 ns at two store SRAMs' A_BIST_MEN pins, over their
