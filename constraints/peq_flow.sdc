@@ -25,9 +25,3 @@ set_disable_timing -from A1 -to X [get_cells {u_clocks.u_shift_mux_g1.u_cell u_c
 # the flow read 2.24 ns). A design limit of 1.8 ns lets every repair, the routed one
 # too, buffer such nets. The mode files keep the cells' own limits.
 set_max_transition 1.8 [current_design]
-
-# Hold the reset tree from rst_n to 7.0 ns for the repairs. In capture the tester's
-# rst_n has 50 ns less 40 ns of input delay, the 1.5 ns uncertainty and the offset of
-# the register clock from its mean, and sign-off read a recovery miss of 0.022 ns
-# behind 7.46 ns of tree (run t11), inside the functional bound of 8.0 ns.
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports rst_n]
