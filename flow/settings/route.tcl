@@ -41,6 +41,8 @@ set corner_capacitance {slow 1.12 fast 0.88}
 # read paths, which sizing cannot shorten), and sign-off's worst setup slack is
 # +0.119 ns (run o10, runs/15_routed_slew_and_margin.rst).
 set corner_setup_margin 0.35
+# Bound of the reset tree from rst_n in the routed repair, for capture mode
+set reset_tree_bound 7.2
 # Slew limit of the routed repairs. Sign-off read a BIST enable path of the padded
 # netlist 0.25 ns slower than the flow, most of it behind an sg13g2_inv_1 that drove
 # 229 fF with a 1.44 ns slew and an sg13g2_buf_2 behind a 0.36 ns one, so that the
