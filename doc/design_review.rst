@@ -161,4 +161,7 @@ C12  medium    Four mutants survived                       Mutant 15 proved equa
                                                            clock unit; a bench check refuses the       ``test=resets`` (``runs/23_surviving_mutants.rst``);
                                                            short reset that mutant 90 needs; 6 and     6 and 104 open
                                                            104 rest on reasoning
+C13  high      The tester's rst_n in capture reaches the   Open in ``signoff/pending``. Sizing the     Sign-off of release run rel1
+               gain unit's registers through 7.46 ns of    tree up after routing passed sign-off's     (``runs/22_release.rst``); trial t15
+               reset tree, 0.022 ns too late for recovery  timing in trial t15, not yet released       (``runs/24_closure.rst``)
 ===  ========  ==========================================  ==========================================  ==========================================

@@ -137,6 +137,20 @@ t4-a   routed repair        +0.216 (C)   0         +0.089 C  0           0      
 t4-b   routed repair        +0.018 (C)   0         +0.096 C  0           0                 4.648        ``19_planned_clock_tree.rst``
 t5-a   routed repair        +0.186 (C)   0         +0.090 C  1 edge      0                 4.655        ``19_planned_clock_tree.rst``
 t5-b   routed repair        +0.038 (C)   0         +0.095 C  0           0                 4.639        ``19_planned_clock_tree.rst``
+t6-a   routed repair        +0.185 (C)   0         +0.028 C  n/a         0                 4.659        ``24_closure.rst``
+t6-b   routed repair        +0.088 (C)   0         +0.041 C  n/a         0                 4.644        ``24_closure.rst``
+t7-b   routed repair        -0.053 (C)   -0.07     +0.035 C  n/a         0                 n/a          ``24_closure.rst``
+t8-a   routed repair        +0.033 (C)   0         +0.060 C  n/a         0                 n/a          ``24_closure.rst``
+t8-b   routed repair        -0.270 (C)   n/a       +0.061 C  n/a         0                 n/a          ``24_closure.rst``
+t9-a   routed repair        +0.282 (C)   0         +0.067 C  n/a         0                 n/a          ``24_closure.rst``
+t9-b   routed repair        +0.205 (C)   0         +0.086 C  n/a         0                 n/a          ``24_closure.rst``
+t10-b  routed repair        +0.095 (C)   0         +0.005 C  0           0                 4.735        ``24_closure.rst``
+t11-a  routed repair        +0.068 (C)   0         +0.066 C  0           0                 4.764        ``24_closure.rst``
+t11-b  routed repair        +0.018 (C)   0         +0.012 C  0           0                 4.744        ``24_closure.rst``
+t12-b  routed repair        -0.013 (C)   n/a       +0.094 C  2 edges     0                 4.740        ``24_closure.rst``
+t13-b  routed repair        +0.018 (C)   0         +0.012 C  0           0                 4.744        ``24_closure.rst``
+t14-b  routed repair        +0.047 (C)   0         -0.003 C  0           0                 4.748        ``24_closure.rst``
+rel1   sign-off             +0.018 (C)   0         +0.012 C  0           0                 4.744        ``22_release.rst``
 =====  ===================  ===========  ========  ========  ==========  ================  ===========  ===========================
 
 Synthesis slack (run LC) is by ideal clocks and fan-out wire estimates before
@@ -162,3 +176,10 @@ that was not taken. Their overflow is the count after the repair at global route
 
 ``21_handoff_checks.rst`` records the hand-off of p21 and its checks, which
 read p21's routed files and ran no layout stage.
+
+Runs t6 to t14 take the flow from t5 to closure, each on the padded netlist
+(b) and some on p21's (a), with the flow's extraction on the tech LEF's cut
+resistances from t7 on. t12 has its own netlist, since synthesis read the
+constraints that it changed. t13 gives the same layout as t11, and rel1, the
+release 1.0 build from a clean checkout at ``ae5331e``, the same as t13. Its
+figures are the flow's; sign-off's are in ``22_release.rst``.
