@@ -151,14 +151,18 @@ Flow hold, fast                              +0.005 ns       +0.012 ns       +0.
 Sign-off setup (all modes)                   +0.169 ns       -0.022 ns       not run         +0.124 ns
 Sign-off hold                                +0.007 ns       +0.017 ns       not run         +0.085 ns
 Sign-off electrical                          2 pins over     pass            not run         pass
-clk insertion, slow, max                     2.408 ns        2.440 ns        not run         not run
-clk skew, slow                               0.515 ns        0.417 ns        not run         not run
-clk insertion and skew, fast                 1.119, 0.253    1.151, 0.221    not run         not run
-Shift stagger, fast, least gap               5.477 ns        5.391 ns        not run         not run
-Hold buffers, share of cell area             1.093%          1.168%          not run         not run
+clk insertion, slow, max                     2.408 ns        2.440 ns        2.696 ns        not run
+clk skew, slow                               0.515 ns        0.417 ns        0.313 ns        not run
+clk insertion and skew, fast                 1.119, 0.253    1.151, 0.221    1.308, 0.253    not run
+Shift stagger, fast, least gap               5.477 ns        5.391 ns        5.221 ns        not run
+Hold buffers, share of cell area             1.093%          1.168%          1.593%          not run
 Global route overflow, router violations     0, 0            0, 0            0, 0            0, 0
 ===========================================  ==============  ==============  ==============  ==============
 
-The clock figures are those of ``make checks``. On p21's netlist the planned
-tree was last measured at t5 (2.219 ns of insertion, ``19_planned_clock_tree.rst``);
-its later runs here were judged by the flow's slack only.
+The clock figures are those of ``make checks``. The flow of t11 is that of
+the release but for the routed repair's reset bound, which changed no cell
+(t13). On p21's netlist it leaves 0.304 ns to the 3.0 ns insertion limit,
+against 0.781 ns at t5 (``19_planned_clock_tree.rst``), and on the padded
+netlist 0.560 ns. Both keep the 0.3 ns that a later change needs, p21's with
+little to spare. Hold at the fast corner and the stagger were not read on
+p21's netlist at sign-off.
