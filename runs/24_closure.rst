@@ -166,3 +166,94 @@ against 0.781 ns at t5 (``19_planned_clock_tree.rst``), and on the padded
 netlist 0.560 ns. Both keep the 0.3 ns that a later change needs, p21's with
 little to spare. Hold at the fast corner and the stagger were not read on
 p21's netlist at sign-off.
+
+The change of t15
+-----------------
+
+The branch ``reset-tree`` holds it as one commit on ``ae5331e``. In case the
+branch is not at hand, this is the change, which ``git apply`` takes from the
+project root:
+
+.. code-block:: diff
+
+   diff --git a/flow/eco.tcl b/flow/eco.tcl
+   index 90bfd17..52df23c 100644
+   --- a/flow/eco.tcl
+   +++ b/flow/eco.tcl
+   @@ -290,6 +290,63 @@ for {set round 1} {$round <= $slew_mend_rounds} {incr round} {
+    }
+    puts "Pins over the slew limit at the end: [llength [slew_violators]]"
+    
+   +# Size up the weak buffers and inverters of the reset tree from rst_n. In capture the
+   +# tester's reset has about 7.4 ns to reach the registers, and the repairs, which time
+   +# rst_n by its functional bound, left a chain of sg13g2_buf_1 and sg13g2_buf_2 cells
+   +# that took 7.46 ns and missed recovery by 0.022 ns at sign-off (run t11).
+   +set block [ord::get_db_block]
+   +set seen [dict create]
+   +set nets [list [[$block findBTerm rst_n] getNet]]
+   +set sized {}
+   +while {[llength $nets] > 0} {
+   +  set net [lindex $nets 0]
+   +  set nets [lrange $nets 1 end]
+   +  foreach iterm [$net getITerms] {
+   +    set inst [$iterm getInst]
+   +    set master [[$inst getMaster] getName]
+   +    if {![$iterm isInputSignal] || [dict exists $seen [$inst getName]] \
+   +        || ![regexp {^sg13g2_(buf|inv|mux2)_} $master]} {
+   +      continue
+   +    }
+   +    dict set seen [$inst getName] 1
+   +    if {[dict exists $reset_tree_sizes $master] && ![$inst isDoNotTouch]} {
+   +      lappend sized [list $inst [dict get $reset_tree_sizes $master]]
+   +    }
+   +    foreach output [$inst getITerms] {
+   +      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+   +        lappend nets [$output getNet]
+   +      }
+   +    }
+   +  }
+   +}
+   +set before [cell_states]
+   +global_route -start_incremental
+   +remove_fillers
+   +foreach entry $sized {
+   +  lassign $entry inst master
+   +  replace_cell [get_cells [$inst getName]] $master
+   +}
+   +puts "Reset tree: [dict size $seen] cells, [llength $sized] sized up"
+   +detailed_placement
+   +filler_placement $fill_cells
+   +global_connect
+   +check_placement
+   +route_changes $before "the reset tree sizing" $build/reset_tree_congestion.rpt
+   +read_corner_parasitics reset_tree_after
+   +
+   +# Repair hold again, since the nets routed again after the sizing can move a hold
+   +# path: in t14 an SRAM data input fell to -0.003 ns at the fast corner
+   +set before [cell_states]
+   +global_route -start_incremental
+   +remove_fillers
+   +repair_timing -hold -hold_margin $eco_hold_margin
+   +detailed_placement
+   +filler_placement $fill_cells
+   +global_connect
+   +check_placement
+   +route_changes $before "the last hold repair" $build/last_hold_congestion.rpt
+   +read_corner_parasitics last_hold_after
+   +
+    # Count what the router could not mend
+    set drc_report $build/eco_drc.rpt
+    drt::check_drc -output_file $drc_report
+   diff --git a/flow/settings/route.tcl b/flow/settings/route.tcl
+   index 7750de4..fd3873e 100644
+   --- a/flow/settings/route.tcl
+   +++ b/flow/settings/route.tcl
+   @@ -43,6 +43,8 @@ set corner_capacitance {slow 1.12 fast 0.88}
+    set corner_setup_margin 0.35
+    # Bound of the reset tree from rst_n in the routed repair, for capture mode
+    set reset_tree_bound 7.2
+   +# Sizes of the reset tree's weak cells after the routed repair
+   +set reset_tree_sizes {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_4}
+    # Slew limit of the routed repairs. Sign-off read a BIST enable path of the padded
+    # netlist 0.25 ns slower than the flow, most of it behind an sg13g2_inv_1 that drove
+    # 229 fF with a 1.44 ns slew and an sg13g2_buf_2 behind a 0.36 ns one, so that the

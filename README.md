@@ -24,7 +24,8 @@ them. The project's own checks of the routed design pass too, except the
 hand-off's stand-alone timing, which fails on the same path. The miss was listed in
 `signoff/pending` after the run. Three fixes were tried (`runs/24_closure.rst`), and the
 last one, which sizes up the reset tree after routing, is kept on the branch
-`reset-tree` until a run shows it at sign-off.
+`reset-tree`, and written out in `runs/24_closure.rst`, until a full run
+shows it at sign-off.
 
 Every figure below comes from run rel1 at commit `ae5331e` unless its row
 names another run. Later commits change documents only. `make ci` passed at
