@@ -92,6 +92,7 @@ module peq_capture (
     logic [8:0]  skid_sid;
     logic [3:0]  skid_lambda;
     logic [3:0]  skid_pshift;
+    logic        skid_allowed;
 
     // Beat at the head
     logic        head_valid;
@@ -132,7 +133,7 @@ module peq_capture (
     logic end_burst;
     logic at_limit;
 
-    assign start_ok = ~full[fill] & enable_q & ~hold_q;
+    assign start_ok = ~full[fill] & ((enable_q & ~hold_q) | (skid_valid & skid_allowed));
     assign take_first = head_valid & head_first & (capturing | start_ok);
     assign take_beat = head_valid & ~head_first & capturing;
     assign stall = head_valid & head_first & ~capturing & ~start_ok;
@@ -147,6 +148,7 @@ module peq_capture (
     logic       truncated_next;
     logic [1:0] full_next;
     logic       skid_valid_next;
+    logic       skid_allowed_next;
     logic       start_ok_next;
 
     always_comb begin
@@ -183,7 +185,12 @@ module peq_capture (
     // The registered ready trails the stream by one beat, so one beat can still arrive
     // after a last beat when no burst may start. It waits in the skid entry, and ready
     // stays low while the entry is taken and whenever the next burst could not start.
+    // A first beat that waits only for a buffer was taken while bursts were allowed. It
+    // starts once the buffer is free, whatever ENABLE and the hold say by then, and counts
+    // as busy so that STATUS and the BIST drain see it. One taken in the grace after
+    // ENABLE 0 or a BIST request waits until both allow a burst.
     assign skid_valid_next = stall;
+    assign skid_allowed_next = skid_valid ? skid_allowed : enable_q & ~hold_q;
     assign start_ok_next = ~full_next[fill_next] & cfg_enable & ~bist_hold;
 
     // Update the burst state; a closing burst sets its full bit a cycle after its last write,
@@ -200,6 +207,7 @@ module peq_capture (
             closing <= 1'b0;
             closing_buffer <= 1'b0;
             skid_valid <= 1'b0;
+            skid_allowed <= 1'b0;
             dm_ready <= 1'b0;
             cap_busy <= 1'b0;
         end else begin
@@ -213,8 +221,9 @@ module peq_capture (
             closing <= end_burst;
             closing_buffer <= fill;
             skid_valid <= skid_valid_next;
+            skid_allowed <= skid_allowed_next;
             dm_ready <= ~skid_valid_next & (capturing_next | start_ok_next);
-            cap_busy <= capturing_next | end_burst;
+            cap_busy <= capturing_next | end_burst | (skid_valid_next & skid_allowed_next);
         end
     end
 

@@ -918,16 +918,23 @@ module peq_lane #(
     end
   end
 
-  always @(posedge clk) begin
-    if (rst_n && read_enable) begin
-      assert (pending[8'({read_row, read_column})] == 0)
-        else $error("lane %0d: address %0d read before its update write", INDEX, {read_row, read_column});
-      if (read_now_update) begin
-        pending[8'({read_row, read_column})] += 1;
+  // Clear the count on a core reset, which drops every update write in flight
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int a = 0; a < 256; a++) begin
+        pending[a] = 0;
       end
-    end
-    if (rst_n && write_enable) begin
-      pending[write_address] -= 1;
+    end else begin
+      if (read_enable) begin
+        assert (pending[8'({read_row, read_column})] == 0)
+          else $error("lane %0d: address %0d read before its update write", INDEX, {read_row, read_column});
+        if (read_now_update) begin
+          pending[8'({read_row, read_column})] += 1;
+        end
+      end
+      if (write_enable) begin
+        pending[write_address] -= 1;
+      end
     end
   end
 `endif

@@ -41,6 +41,9 @@ module peq_tb;
   localparam int HOOK_SCAN_ENABLE = 15;
   localparam int HOOK_SCAN_SHIFT = 16;
   localparam int HOOK_SCAN_RESETS = 17;
+  localparam int HOOK_HELD_FIRST = 18;
+  localparam int HOOK_HELD_BIST = 19;
+  localparam int HOOK_CORE_RESET_TRAINING = 20;
 
   // registers
   localparam logic [15:0] ADDRESS_ID = 16'h0000;
@@ -1145,6 +1148,94 @@ module peq_tb;
     check(!resp, "CONFIG write got ERROR");
   endtask
 
+  // The stream runs back to back with results held back, so the first beat of burst
+  // `held` is taken on the edge after the last beat that fills both capture buffers.
+  localparam int HELD_LIMIT = 20000;
+
+  task automatic fill_with_held_first(input int held);
+    logic [31:0] status;
+    int started;
+    started = bursts_started;
+    rs_hold = 1'b1;
+    wait (bursts_started == started + held);
+    repeat (40) @(negedge clk);
+    read_status(status);
+    check(status[2:1] == 2'b11, $sformatf("STATUS %h with the first beat of burst %0d taken, not both buffers full", status, held));
+    $display("  first beat of burst %0d taken as both buffers filled, STATUS %h", held, status);
+  endtask
+
+  // A held first beat that was taken with ENABLE 1 completes its burst after ENABLE 0.
+  // The plan streams one burst more, whose first beat is taken in the grace after ENABLE 0
+  // or waits at the port, and which must not start until ENABLE is 1 again.
+  task automatic hook_held_first(input int held, input logic [31:0] disabled_config);
+    logic [31:0] status;
+    bit resp;
+    bit done;
+    fill_with_held_first(held);
+    register_write(ADDRESS_CONFIG, disabled_config, resp);
+    check(!resp, "CONFIG write got ERROR");
+    read_status(status);
+    check(status[0], $sformatf("STATUS %h with ENABLE 0 does not show the burst whose first beat is held", status));
+    rs_hold = 1'b0;
+    done = 1'b0;
+    for (int wait_cycle = 0; wait_cycle < HELD_LIMIT && !done; wait_cycle++) begin
+      @(negedge clk);
+      done = queue_count == 1;
+    end
+    check(done, $sformatf("burst with a held first beat not returned %0d cycles after ENABLE 0, %0d results still expected",
+          HELD_LIMIT, queue_count));
+    if (done) begin
+      $display("  burst with a held first beat returned at cycle %0d with ENABLE 0", cycle);
+      repeat (2000) @(negedge clk);
+      read_status(status);
+      check(queue_count == 1 && status[4:0] == 5'b0, $sformatf("burst offered after ENABLE 0 started: STATUS %h, %0d results still expected",
+            status, queue_count));
+    end
+    register_write(ADDRESS_CONFIG, disabled_config | 32'h0001_0000, resp);
+    check(!resp, "CONFIG write got ERROR");
+  endtask
+
+  // A held first beat that was taken before mbist_en rose is drained before the test.
+  // The plan streams one burst more, whose first beat is taken in the grace after the
+  // request or waits at the port, and which must wait until mbist_en falls.
+  task automatic hook_held_bist(input int held);
+    logic [31:0] status;
+    bit done;
+    fill_with_held_first(held);
+    mbist_en = 1'b1;
+    repeat (20) @(negedge clk);
+    read_status(status);
+    check(status[0] && !status[5], $sformatf("STATUS %h with mbist_en high does not show the burst whose first beat is held", status));
+    rs_hold = 1'b0;
+    done = 1'b0;
+    for (int wait_cycle = 0; wait_cycle < 3 * HELD_LIMIT && !done; wait_cycle++) begin
+      @(negedge clk);
+      done = mbist_done === 1'b1;
+    end
+    check(done, $sformatf("mbist_done not high %0d cycles after mbist_en", 3 * HELD_LIMIT));
+    check(queue_count == 1, $sformatf("mbist_done with %0d results still expected, not only the burst offered after mbist_en", queue_count));
+    $display("  mbist_done at cycle %0d, %0d results still expected", cycle, queue_count);
+    repeat (10) @(negedge clk);
+    mbist_en = 1'b0;
+    repeat (6) @(negedge clk);
+  endtask
+
+  // core reset in the middle of training, which leaves update writes of the lanes in flight
+  task automatic hook_core_reset_training(input int delay);
+    logic [31:0] status;
+    while (cycle < last_accept_cycle + delay - 100) @(negedge clk);
+    read_status(status);
+    check(status[3], $sformatf("STATUS %h %0d cycles after the last beat, burst not training", status, cycle - last_accept_cycle));
+    while (cycle < last_accept_cycle + delay) @(negedge clk);
+    $display("  core reset %0d cycles after the last beat", cycle - last_accept_cycle);
+    @(posedge clk);
+    #(clk_period / 4.0);
+    core_reset_assert();
+    repeat (3) @(posedge clk);
+    #(clk_period / 4.0);
+    rst_n = 1'b1;
+  endtask
+
   // reset bypass: in test mode the registers answer in the first cycle after rst_n
   task automatic hook_scan_reset(input logic [31:0] config_value);
     @(negedge bus_clock);
@@ -1341,6 +1432,9 @@ module peq_tb;
       HOOK_SCAN_ENABLE: hook_scan_enable(hook_argument[number][0][0]);
       HOOK_SCAN_SHIFT: hook_scan_shift(int'(hook_argument[number][0]), hook_argument[number][1]);
       HOOK_SCAN_RESETS: hook_scan_resets(hook_argument[number][0]);
+      HOOK_HELD_FIRST: hook_held_first(int'(hook_argument[number][0]), hook_argument[number][1]);
+      HOOK_HELD_BIST: hook_held_bist(int'(hook_argument[number][0]));
+      HOOK_CORE_RESET_TRAINING: hook_core_reset_training(int'(hook_argument[number][0]));
       default: fail($sformatf("unknown hook %0d", number));
     endcase
   endtask
@@ -1359,6 +1453,8 @@ module peq_tb;
       end
       HOOK_BIST: fork begin run_hook(HOOK_BIST); hooks_active--; end join_none
       HOOK_DISABLED: fork begin run_hook(HOOK_DISABLED); hooks_active--; end join_none
+      HOOK_HELD_FIRST: fork begin run_hook(HOOK_HELD_FIRST); hooks_active--; end join_none
+      HOOK_HELD_BIST: fork begin run_hook(HOOK_HELD_BIST); hooks_active--; end join_none
       default: begin
         fail($sformatf("hook %0d cannot run alongside the plan", number));
         hooks_active--;

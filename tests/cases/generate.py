@@ -23,7 +23,7 @@ from peq_engine import (  # noqa: E402
     beat_data,
     tap_word,
 )
-from peq_model import MAIN, MODEMS, TAPS, Trainer  # noqa: E402
+from peq_model import MAIN, MODEMS, STATUS_UNIT_PREEQ, TAPS, Trainer  # noqa: E402
 
 # A plan holds one 64-bit word a line. A step word carries its code in bits 63:56
 # and its fields below, and the words that the step needs follow it.
@@ -61,6 +61,9 @@ HOOK_SCAN_RESET = 14
 HOOK_SCAN_ENABLE = 15
 HOOK_SCAN_SHIFT = 16
 HOOK_SCAN_RESETS = 17
+HOOK_HELD_FIRST = 18
+HOOK_HELD_BIST = 19
+HOOK_CORE_RESET_TRAINING = 20
 
 CONFIG_DEFAULT = 0x00010406
 
@@ -657,6 +660,14 @@ def plan_resets():
     plan.wait()
     plan.read(ADDRESS_COUNT)
     plan.read_valid()
+
+    plan.label("core reset while a burst trains, then another burst")
+    plan.burst(source, 10, 7, 47, 7)
+    plan.hook(HOOK_CORE_RESET_TRAINING, [1050])
+    plan.engine.core_reset()
+    plan.burst(source, 7, 0, 48, 0)
+    plan.wait()
+    plan.read(ADDRESS_COUNT)
     plan.save()
 
 
@@ -691,6 +702,35 @@ def plan_bist():
     plan.read(ADDRESS_STATUS)
     plan.read(ADDRESS_BIST_FAIL)
     plan.read(ADDRESS_VALID + 4)
+    plan.read(ADDRESS_COUNT)
+
+    # Five 3-beat bursts fill both buffers with results held back, and the first beat of
+    # the sixth, for modem 238, is taken on the edge after the fifth's last beat, before
+    # mbist_en rises. A one-beat burst follows, which is trained after the test.
+    for sixth in (1, 3):
+        plan.label("first beat taken as both buffers fill, then BIST, with a %d-beat sixth burst" % sixth)
+        plan.preeq(238, source.preeq())
+        plan.read(ADDRESS_VALID + 4 * 7)
+        plan.hook(HOOK_HELD_BIST, [6], fork=True)
+        beats = []
+        for index in range(6):
+            received, reference = source.burst(3 if index < 5 else sixth, CHANNELS[index])
+            beats += plan.frame(received, reference, index, 230 + index if index < 5 else 238)
+        results = [plan.engine.beat(*beat) for beat in beats]
+        results = [result for result in results if result is not None]
+        assert results[-1].sid == 238 and not results[-1].status & STATUS_UNIT_PREEQ
+        plan.engine.bist()
+        received, reference = source.burst(1, CHANNELS[6])
+        after = plan.frame(received, reference, 6, 238)
+        results += [plan.engine.beat(*after[0])]
+        assert results[-1].status & STATUS_UNIT_PREEQ
+        for result in results:
+            plan.expect(result)
+        plan.record(beats + after)
+        plan.join()
+        plan.wait()
+        plan.read(ADDRESS_STATUS)
+        plan.read(ADDRESS_VALID + 4 * 7)
     plan.read(ADDRESS_COUNT)
     plan.save()
 
@@ -745,6 +785,21 @@ def plan_framing():
         results = plan.send(plan.frame(received, reference, chan, sid), CHANNELS[channel_index], full_rate=beats == 513)
         assert results[0].length == 512 and results[0].burst.truncated
     plan.wait()
+    plan.read(ADDRESS_COUNT)
+
+    # Five 3-beat bursts fill both buffers with results held back, and the first beat of
+    # the sixth is taken on the edge after the fifth's last beat. A one-beat burst follows.
+    for sixth in (3, 1):
+        plan.label("first beat taken as both buffers fill, then ENABLE 0, with a %d-beat sixth burst" % sixth)
+        plan.hook(HOOK_HELD_FIRST, [6, config_value(6, 4, 0)], fork=True)
+        beats = []
+        for index in range(7):
+            length = 3 if index < 5 else (sixth if index == 5 else 1)
+            received, reference = source.burst(length, CHANNELS[index])
+            beats += plan.frame(received, reference, index, 90 + 10 * sixth + index)
+        plan.send(beats)
+        plan.join()
+        plan.wait()
     plan.read(ADDRESS_COUNT)
     plan.save()
 
