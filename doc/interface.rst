@@ -72,12 +72,15 @@ First in burst  A beat with ``dm_first`` inside a burst drops the unfinished
                 burst, which gives no result, and starts a new one
 No first        Beats that arrive outside a burst (after a core reset, say)
                 are accepted and dropped until a beat with ``dm_first``
-Both full       ``dm_ready`` stays low while both capture buffers hold bursts
-                that are not yet trained
+Both full       ``dm_ready`` falls on the edge after the last beat that fills
+                the second buffer, so one more first beat can be taken. That
+                burst is in progress and is captured once a buffer is free,
+                whatever ENABLE and BIST say
 Disabled        While CONFIG.ENABLE is 0, ``dm_ready`` is low outside a burst
                 (a burst in progress is completed)
 BIST            ``dm_ready`` is low from the end of the current burst until
-                ``mbist_en`` falls
+                ``mbist_en`` falls, apart from one cycle after a core reset
+                (see Resets)
 Core reset      ``dm_ready`` is low during the core reset
 ==============  =============================================================
 
@@ -153,9 +156,10 @@ Register map
 Every access is a 32-bit word (``ahb_size`` = 2) at an aligned address. Any
 other size, an unaligned address, an address not listed below, or a write to a
 read-only register gets an ERROR response and has no effect. ``ahb_trans`` IDLE
-and BUSY get a zero-wait OKAY. An ERROR takes one wait cycle and then the
-two-cycle ERROR response. ``ahb_rdata`` keeps its last value on writes and
-errors. Every access other than ID crosses into the core, and takes wait states
+and BUSY get a zero-wait OKAY. An ERROR is the two-cycle ERROR response, with
+no wait cycle before it. ``ahb_rdata`` keeps its last value on writes and on
+decode errors. After a window read that gets ERROR its value is not defined.
+Every access other than ID crosses into the core, and takes wait states
 for the crossing.
 
 ==============  ===========  ====  ===============================================
@@ -196,7 +200,9 @@ Bit   Meaning
 0     A burst is being captured
 1     Capture buffer 0 holds a burst that is not trained yet
 2     Capture buffer 1 holds a burst that is not trained yet
-3     Training is running
+3     Training is running, or its taps are being handed to the
+      sequencer. The buffer's bit (1 or 2) clears when its training
+      ends
 4     The sequencer is busy (convolving, writing back or sending)
 5     BIST is running
 6     BIST is done (the last run finished)
@@ -261,14 +267,20 @@ rst_n alone                The core is reset: capture buffers are emptied,
                            An AHB access waiting on the core ends with ERROR,
                            and every access other than ID gets ERROR until the
                            core has left reset. The fabric side is unchanged.
+                           A BIST run stops. If ``mbist_en`` is still high,
+                           the release is a new request, and ``dm_ready`` can
+                           be high for one cycle (the third after the
+                           release) before it takes hold. A burst taken then
+                           is trained and returned before the run.
 hresetn alone              The AHB interface is reset. An access in flight is
                            dropped on the fabric side. A write that has
                            already reached the core completes there. The core,
                            CONFIG and the store are unchanged. An access in the
                            first cycle after hresetn is released is taken. The
                            first access that crosses to the core after the
-                           release waits at least eight hclk cycles, so that a
-                           dropped access cannot answer it.
+                           release is answered no earlier than eight ``hclk``
+                           cycles after the release, so that a dropped access
+                           cannot answer it.
 First access after rst_n   Accesses other than ID get ERROR until the release
                            has reached the fabric side. An access retried
                            after that is OKAY within three clk and seven hclk
@@ -306,12 +318,13 @@ lanes) through its BIST port.
 ``mbist_en`` falls. The engine then takes bursts again. STATUS and BIST_FAIL keep
 the outcome of the last run: STATUS bit 6 is cleared when a run starts and set
 when it ends, and bits 7 and BIST_FAIL keep the previous outcome until then.
-``mbist_done`` falls within six clk cycles of the fall of ``mbist_en``. If
+``mbist_done`` falls within six clk cycles of the fall of ``mbist_en``. Raise
+``mbist_en`` again only after ``mbist_done`` has fallen. If
 ``mbist_en`` falls while the engine is still draining, no test is run. If it
 falls during the test, the test ends and updates STATUS, ``mbist_done`` does
 not rise, and bursts are taken again after the test ends.
 
-Window accesses during the run get ERROR, as does a window access that is in
-flight when the run starts. A copy cut by the start of the run leaves the
+Window accesses get ERROR while STATUS bit 5 is set, as does one that is in
+flight when it sets. A copy cut by the start of the run leaves the
 modem's valid bit clear. The contents of the store, of the staging copy and of
 the capture buffers after a run are not defined.

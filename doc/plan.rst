@@ -242,19 +242,18 @@ the two are never needed in the same cycle. Every bus between a lane and the
 gain unit passes two registers each way, since the lanes spread across the
 die.
 
-=====  ==  ======  ====  ======  =================  ==================  ===================
-LANES  R   Filter  Gain  Update  Cycles per symbol  Required            128-symbol burst
+=====  ==  ======  ====  ======  =================  ==================
+LANES  R   Filter  Gain  Update  Cycles per symbol  Required
                                  (48R + 20)         (1,152/LANES + 24)
-=====  ==  ======  ====  ======  =================  ==================  ===================
-12     2   48      20    48      116                120                 14,829
+=====  ==  ======  ====  ======  =================  ==================
+12     2   48      20    48      116                120
 8      3   72      20    72      164                168
-6      4   96      20    96      212                216                 27,136 plus setup
-=====  ==  ======  ====  ======  =================  ==================  ===================
+6      4   96      20    96      212                216
+=====  ==  ======  ====  ======  =================  ==================
 
-The cycle counts were measured by the unit testbench of the lane and gain unit
-(``tb/unit/peq_rls_tb.sv``) at each lane count, and at 6 lanes by the top-level
-workload run, which prints 213 cycles a symbol and 27,186 for a 128-symbol
-burst measured at the ports.
+The counts in the table follow from the schedule. The figures measured at 6
+lanes, with the events between which the bench counts them, are in the table
+of targets in ``README.md``.
 
 The next symbol's filter phase starts when the update reads end. Each write
 lands 2R + 3 cycles after its read, and the next read of that address comes a

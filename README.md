@@ -37,8 +37,8 @@ names another run. Later commits change documents only. `make ci` passed at
 | Core clock | 8.0 ns at 1.08 V, 125 C, with 5% OCV and 3% uncertainty | setup slack +0.113 ns in the functional and BIST modes and +0.594 ns in shift at sign-off; capture misses by 0.022 ns (recovery from `rst_n`, listed) | rel1 |
 | Hold | met at every corner | hold slack +0.017 ns at sign-off, fast corner | rel1 |
 | Cells | about 110,000 | 147,145 synthesized at 6 lanes (141,372 logic cells), 185,107 placed | rel1 |
-| Cycles a symbol | 1,152 / 6 + 24 = 216 (locked goal) | 212 | bench run `test=workload` in rel1 |
-| Cycles a 128-symbol burst | 27,648 (locked goal) | 27,187 | bench run `test=workload` in rel1 |
+| Cycles a symbol | 1,152 / 6 + 24 = 216 (locked goal) | 212, counted as the growth of the time from a burst's last accepted beat to the rise of `rs_valid` for its result, from a 24-symbol to a 128-symbol burst on an idle engine, over the 104 added symbols and rounded up | bench run `test=workload` in rel1 |
+| Cycles a 128-symbol burst | 27,648 (locked goal) | 27,187, counted as the time that STATUS bit 3 is high for a 128-symbol burst on an idle engine, taken midway between the STATUS reads around each edge | bench run `test=workload` in rel1 |
 | Taps against the model | bit for bit | bit for bit on every recorded burst | bench run `test=cases` in rel1 |
 | Bench, coverage and mutants | BENCH PASS; 90% of lines and branches; 26 of 30 and 14 of 20 mutants caught | BENCH PASS in all runs; lines 98.3%, branches 97.3%; 28 of 30 and 18 of 20 | rel1 |
 | Outline | at most 6,970,000 um2 (locked goal), 1.5:1, 62% starting utilization | die 3,231.90 x 2,154.60 um (6,963,452 um2), 1.5:1, fixed at freeze; 70.5% of the core with the tree and repairs | rel1, `make check` |
@@ -137,8 +137,9 @@ Known weaknesses of the verification:
   synthesized netlist equal to the RTL in full and the routed netlist equal to
   the synthesized one.
 - The locked throughput goals are met at six lanes. At twelve lanes the unit
-  testbench measures 116 cycles a symbol, but that configuration is over the
-  cell ceiling.
+  testbench of the lane and gain unit (`tb/unit/peq_rls_tb.sv`) counts 116
+  cycles from one filter start to the next, but that configuration is over
+  the cell ceiling. No run record keeps that simulation.
 - The timing views are written by the layout tool's timer. In rel1 they
   differ from OpenSTA on the routed block by up to 0.026 ns at the slow corner
   and 0.016 ns at the fast one, and `make check-views` allows 0.030 ns.
