@@ -67,7 +67,7 @@ $(BUILD)/placed.def: $(BUILD)/place.odb ;
 $(eval $(call stage,cts,$(BUILD)/place.odb,$(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl flow/clock_balance.tcl))
 $(eval $(call stage,global_route,$(BUILD)/cts.odb,$(SETTINGS)/place.tcl $(SETTINGS)/route.tcl))
 $(eval $(call stage,route,$(BUILD)/global_route.odb,$(SETTINGS)/place.tcl $(SETTINGS)/route.tcl))
-$(eval $(call stage,eco,$(BUILD)/route.odb,$(SETTINGS)/place.tcl $(SETTINGS)/route.tcl $(SETTINGS)/cts.tcl flow/clock_balance.tcl $(ROUTE_REPAIR_HOOK) scripts/scale_spef.py))
+$(eval $(call stage,eco,$(BUILD)/route.odb,$(SETTINGS)/place.tcl $(SETTINGS)/route.tcl $(SETTINGS)/cts.tcl flow/clock_balance.tcl flow/reset_bound.tcl $(ROUTE_REPAIR_HOOK) scripts/scale_spef.py))
 cts: $(BUILD)/cts.odb $(BUILD)/cts_report.txt
 route: $(BUILD)/eco.odb $(BUILD)/global_route_report.txt $(BUILD)/route_report.txt $(BUILD)/eco_report.txt $(BUILD)/final.png
 $(BUILD)/global_route.guide: $(BUILD)/global_route.odb ;

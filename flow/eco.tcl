@@ -9,12 +9,6 @@ use_lef_cut_resistances
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $place_dont_use
 
-# Hold the reset tree from rst_n for the repairs. In capture the tester's rst_n has
-# 50 ns less 40 ns of input delay, the 1.5 ns uncertainty and the offset of the
-# register clock from its mean, and sign-off read a recovery miss of 0.022 ns behind
-# 7.46 ns of tree (run t11), inside the functional bound of 8.0 ns.
-set_max_delay $reset_tree_bound -ignore_clock_latency -from [get_ports rst_n]
-
 # Time the routed wires
 extract_parasitics -ext_model_file $rcx_rules -for_timing
 report_worst_slack -max
@@ -139,6 +133,14 @@ unset_case_analysis [get_ports test_mode]
 # Take the port budgets from the balanced trees, as sign-off does
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+
+# Hold the reset tree from rst_n for the repairs, after the constraints are read, since
+# their own bound of 8.0 ns on the same paths replaces an earlier one. In capture the
+# tester's rst_n has 50 ns less 40 ns of input delay, the 1.5 ns uncertainty and the
+# offset of the register clock from its mean, which leaves the tree about 7.44 ns.
+set_max_delay $reset_tree_bound -ignore_clock_latency -from [get_ports rst_n]
+source flow/reset_bound.tcl
+check_reset_bound $reset_tree_bound
 
 # Repair the last misses on the routed design. The layout tool's own command does the
 # rounds of repair, routing and extraction, so it comes from the tool layer.
@@ -307,6 +309,8 @@ extract_parasitics -ext_model_file $rcx_rules -for_timing
 report_worst_slack -max
 report_worst_slack -min
 report_design_area
+check_reset_bound $reset_tree_bound
+report_checks -from [get_ports rst_n] -path_delay max -format end
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog -remove_cells $fill_cells $build/final.v
