@@ -51,6 +51,7 @@ module peq #(
         .clk(clk),
         .hclk(hclk),
         .rst_n(rst_n),
+        .hresetn(hresetn),
         .scan_clk(scan_clk),
         .test_mode(test_mode),
         .scan_en(scan_en),

@@ -92,7 +92,8 @@ module peq_ahb #(
   logic [4:0]  cross_tap;
   logic [31:0] cross_wdata;
 
-  // Held while acknowledge is high.
+  // Written before acknowledge rises and held while it is high. They have no reset,
+  // because the fabric can still load them for two hclk cycles after rst_n falls.
   logic [31:0] core_rdata;
   logic        core_error;
   logic        ack;
@@ -246,6 +247,9 @@ module peq_ahb #(
 
   core_t       core_state;
   logic        request_core;
+  logic [1:0]  request_fill;
+  logic        request_armed;
+  logic        take;
   logic        dropped;
   logic        finish;
 
@@ -261,9 +265,27 @@ module peq_ahb #(
     .q     (request_core)
   );
 
+  // Take a request only once it has been seen low after rst_n. A short core reset
+  // can leave request high while the fabric answers the access with ERROR. The
+  // synchronizer shows its reset value up to the second edge after the release,
+  // so its output is trusted from then on.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_fill <= 2'b00;
+      request_armed <= 1'b0;
+    end else begin
+      request_fill <= {request_fill[0], 1'b1};
+      if (request_fill[1] && !request_core) begin
+        request_armed <= 1'b1;
+      end
+    end
+  end
+
+  assign take = (core_state == C_IDLE) && request_core && request_armed;
+
   // Capture the command
   always_ff @(posedge clk) begin
-    if ((core_state == C_IDLE) && request_core) begin
+    if (take) begin
       cmd_write <= cross_write;
       cmd_window <= cross_window;
       cmd_register <= cross_register;
@@ -276,7 +298,7 @@ module peq_ahb #(
       ahb_window_write <= 1'b0;
       ahb_window_modem <= 9'd0;
       ahb_window_tap <= 5'd0;
-    end else if ((core_state == C_IDLE) && request_core) begin
+    end else if (take) begin
       ahb_window_write <= cross_write;
       ahb_window_modem <= cross_modem;
       ahb_window_tap <= cross_tap;
@@ -331,14 +353,12 @@ module peq_ahb #(
       core_state <= C_IDLE;
       dropped <= 1'b0;
       ack <= 1'b0;
-      core_error <= 1'b0;
-      core_rdata <= 32'd0;
       ahb_window_request <= 1'b0;
     end else begin
       case (core_state)
         C_IDLE: begin
           dropped <= 1'b0;
-          if (request_core) begin
+          if (take) begin
             core_state <= C_EXEC;
           end
         end
@@ -346,16 +366,11 @@ module peq_ahb #(
           if (cmd_window) begin
             ahb_window_request <= 1'b1;
             core_state <= C_WINDOW;
-          end else begin
-            core_rdata <= register_value;
-            core_error <= 1'b0;
           end
         end
         C_WINDOW: begin
           if (store_window_done) begin
             ahb_window_request <= 1'b0;
-            core_rdata <= store_window_data;
-            core_error <= store_window_error;
           end
         end
         default: begin
@@ -378,6 +393,17 @@ module peq_ahb #(
           core_state <= C_ACKED;
         end
       end
+    end
+  end
+
+  // Write the answer
+  always_ff @(posedge clk) begin
+    if ((core_state == C_EXEC) && !cmd_window) begin
+      core_rdata <= register_value;
+      core_error <= 1'b0;
+    end else if ((core_state == C_WINDOW) && store_window_done) begin
+      core_rdata <= store_window_data;
+      core_error <= store_window_error;
     end
   end
 

@@ -4,6 +4,7 @@ module peq_clocks (
     input  logic       clk,
     input  logic       hclk,
     input  logic       rst_n,
+    input  logic       hresetn,
     input  logic       scan_clk,
     input  logic       test_mode,
     input  logic       scan_en,
@@ -96,6 +97,7 @@ module peq_clocks (
     // Synchronize the reset release
     logic core_release;
     logic fabric_release;
+    logic core_reset_seen;
 
     peq_sync u_core_sync (
         .clk(clk_group[0]),
@@ -111,8 +113,19 @@ module peq_clocks (
         .q(fabric_release)
     );
 
+    // Resample the core reset on flops that only hresetn clears. u_fabric_sync falls
+    // at any point of an hclk period, and the AHB state flops must all see the fall
+    // on the same edge. The sense is inverted so that hresetn leaves the core ready,
+    // and an access in the first cycle after hresetn is still taken.
+    peq_sync u_fabric_reset_sync (
+        .clk(hclk_root),
+        .rst_n(hresetn),
+        .d(!fabric_release),
+        .q(core_reset_seen)
+    );
+
     // Bypass the synchronizers in test mode
     assign rst_core_n = test_mode ? rst_n : core_release;
-    assign core_ready_fabric = test_mode ? rst_n : fabric_release;
+    assign core_ready_fabric = test_mode ? rst_n : !core_reset_seen;
 
 endmodule

@@ -12,6 +12,12 @@ from collections import defaultdict, deque
 SYNC_MODULE = "peq_sync"
 CONE_CELLS = 20000
 
+# The fabric must see the core reset only through its own synchronizer, because
+# rst_n clears the core's registers at any point of an hclk period.
+CORE_RESET = "rst_n"
+FABRIC_CLOCK = "hclk"
+CLEAR_PINS = ("RESET_B", "SET_B")
+
 
 class CheckError(Exception):
     pass
@@ -52,6 +58,11 @@ def read_lef(paths, blocks):
     if not masters:
         raise CheckError("the LEF files hold no cell")
     return masters
+
+
+def register_name(instance):
+    # The RTL name of a register bit, without its bit and the mapping suffix
+    return re.sub(r"(\[\d+\])?(\$.*)?$", "", instance)
 
 
 def plain(name):
@@ -102,6 +113,9 @@ class Netlist:
 
     def is_tie(self, instance):
         return self.instances[instance].startswith("sg13g2_tie")
+
+    def is_register(self, instance):
+        return self.is_flop(instance) or "GATE_N" in self.pins(instance)
 
 
 def read_def(path, masters):
@@ -349,6 +363,62 @@ def cone_sources(netlist, flop, domains):
     return found, True
 
 
+def cone_registers(netlist, nets):
+    # Registers and ports behind the given nets, through any number of cells
+    found, seen = set(), set()
+    queue = deque(nets)
+    cells = 0
+    while queue:
+        net = queue.popleft()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        driver = netlist.driver(net)
+        if driver is None:
+            continue
+        instance, pin = driver
+        if instance is None:
+            found.add(("port", pin))
+            continue
+        if netlist.is_register(instance):
+            found.add(("register", instance))
+            continue
+        if netlist.is_tie(instance) or netlist.instances[instance] in netlist.blocks:
+            continue
+        cells += 1
+        if cells > CONE_CELLS:
+            return found, False
+        for input_pin, direction in netlist.pins(instance).items():
+            if direction == "INPUT":
+                queue.append(netlist.net_of.get((instance, input_pin)))
+    return found, True
+
+
+def cleared_by(netlist, port):
+    # Registers whose set or clear the port reaches through cells or through other
+    # registers that it clears, as with a reset released by a synchronizer
+    behind = {}
+    for name in netlist.instances:
+        if not netlist.is_register(name):
+            continue
+        nets = [netlist.net_of.get((name, pin)) for pin in CLEAR_PINS if pin in netlist.pins(name)]
+        if not any(nets):
+            continue
+        sources, complete = cone_registers(netlist, nets)
+        if not complete:
+            raise CheckError(f"the clear of {name} is too large to follow")
+        behind[name] = sources
+    cleared = {name for name, sources in behind.items() if ("port", port) in sources}
+    changed = True
+    while changed:
+        changed = False
+        for name, sources in behind.items():
+            if name not in cleared and any(("register", source) in sources for source in cleared):
+                cleared.add(name)
+                changed = True
+    return cleared
+
+
 def cells_to_flops(netlist, first):
     # Flop D pins that the first stage's Q reaches through other cells, with the cells passed
     found, seen = [], set()
@@ -412,7 +482,7 @@ def stage_pairs(netlist, declared):
     return stages
 
 
-def judge_pair(netlist, domains, meta, stable):
+def judge_pair(netlist, domains, cleared, meta, stable):
     problems, notes = [], []
     if meta is None or stable is None:
         problems.append(f"no {'first' if meta is None else 'second'} stage in the netlist")
@@ -427,15 +497,25 @@ def judge_pair(netlist, domains, meta, stable):
     if domains.get(meta) is None or domains.get(meta) != domains.get(stable):
         problems.append(f"stages clocked from {domains.get(meta)} and {domains.get(stable)}")
 
-    # Name the crossing from the first stage's input cone
+    # Name the crossing from the first stage's input cone. A register of the same clock
+    # that the core reset clears, read by a first stage that it does not clear, carries
+    # the reset's assertion across.
     sources, complete = cone_sources(netlist, meta, domains)
     registers = [s for s in sources if s[0] == "register"]
+    assertion = [s for s in registers if s[2] == domains.get(meta) and s[1] in cleared and meta not in cleared]
+    if assertion:
+        found, complete = cone_registers(netlist, [netlist.net_of.get((meta, "D"))])
+        sources = [(kind, name, domains.get(name)) for kind, name in found]
+        registers = [s for s in sources if s[0] == "register"]
+        assertion = [s for s in registers if s[2] == domains.get(meta) and s[1] in cleared and meta not in cleared]
     if not complete:
         problems.append("input cone too large to follow")
         kind = "?"
-    elif any(s[2] == domains.get(meta) for s in registers):
+    elif any(s[2] == domains.get(meta) and s not in assertion for s in registers):
         problems.append("first stage fed from its own clock")
         kind = "?"
+    elif assertion and len(registers) == len(assertion):
+        kind = f"{CORE_RESET} assertion"
     elif registers:
         kind = "data from " + ",".join(sorted({str(s[2]) for s in registers}))
     elif sources and all(s[0] == "constant" for s in sources):
@@ -469,7 +549,7 @@ def judge_pair(netlist, domains, meta, stable):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Check that the two flops of each clock domain crossing connect directly.")
+    parser = argparse.ArgumentParser(description="Check that the two flops of each clock domain crossing connect directly, and that the fabric clock sees the core reset only through them.")
     parser.add_argument("netlist", help="routed DEF (.def) or Verilog netlist (.v) of the layout")
     parser.add_argument("--expect", type=int, help="synchronizer bits in the design (default: counted in rtl/)")
     args = parser.parse_args()
@@ -528,6 +608,33 @@ def main():
         if incomplete:
             raise CheckError(f"{len(incomplete)} flops have input cones too large to follow, such as {incomplete[0]}")
         pairs = stage_pairs(netlist, declared)
+
+        # Find the registers that the core reset clears, and the fabric's flops
+        print(f"Following the set and clear of every register back to {CORE_RESET}", flush=True)
+        if CORE_RESET not in netlist.inputs:
+            raise CheckError(f"the netlist has no input {CORE_RESET}")
+        cleared = cleared_by(netlist, CORE_RESET)
+        fabric = [name for name in flops if domains[name] == FABRIC_CLOCK]
+        if not cleared:
+            raise CheckError(f"{CORE_RESET} clears no register; the reset could not be traced")
+        if not fabric:
+            raise CheckError(f"no flop is clocked from {FABRIC_CLOCK}")
+        print(f"     {len(cleared)} registers cleared by {CORE_RESET}; {len(fabric)} flops on {FABRIC_CLOCK}, "
+              f"{len([n for n in fabric if n in cleared])} of them cleared by it", flush=True)
+
+        # Collect the cleared registers that the other fabric flops read. The port itself
+        # reaches the fabric flops only through the test-mode bypass, which this rule leaves out.
+        firsts = {stages.get("meta") for stages in pairs.values()}
+        readers = defaultdict(list)
+        for name in fabric:
+            if name in cleared or name in firsts:
+                continue
+            found, complete = cone_registers(netlist, [netlist.net_of.get((name, "D"))])
+            if not complete:
+                raise CheckError(f"the input cone of {name} is too large to follow")
+            for kind, source in sorted(found):
+                if kind == "register" and source in cleared:
+                    readers[source].append(name)
     except CheckError as error:
         print(f"FAIL: {error}")
         return 1
@@ -537,11 +644,9 @@ def main():
     print(f"{len(pairs)} synchronizer bits in the netlist, {expected} expected; "
           f"{len(structural)} first stages found by structure", flush=True)
     print(f"{'':4} {'first stage':<44} {'clock':<6} crossing")
-    firsts = set()
     for (path, bit, _), stages in sorted(pairs.items()):
         meta, stable = stages.get("meta"), stages.get("stable")
-        firsts.add(meta)
-        problems, notes, kind = judge_pair(netlist, domains, meta, stable)
+        problems, notes, kind = judge_pair(netlist, domains, cleared, meta, stable)
         state = "FAIL" if problems else "PASS"
         print(f"{state} {meta or path + bit + '.meta':<44} {str(domains.get(meta or stable)):<6} {kind}", flush=True)
         for line in problems:
@@ -561,10 +666,32 @@ def main():
         print(f"FAIL count: {len(pairs)} synchronizer bits found, {expected} expected")
         failures.append("count")
 
+    # Fail a fabric flop that reads a register of the core reset outside a first stage
+    print(f"Flops on {FABRIC_CLOCK} that {CORE_RESET} does not clear, reading registers that it clears")
+    readers_all = sorted({name for names in readers.values() for name in names})
+    grouped = defaultdict(lambda: (set(), set()))
+    for source, names in readers.items():
+        sources, targets = grouped[(register_name(source), domains.get(source))]
+        sources.add(source)
+        targets.update(names)
+    for (source, clock), (sources, targets) in sorted(grouped.items()):
+        counts = defaultdict(int)
+        for name in targets:
+            counts[register_name(name)] += 1
+        shown = ", ".join(f"{name} ({count})" if count > 1 else name for name, count in sorted(counts.items()))
+        print(f"FAIL {source} ({len(sources)} bit{'' if len(sources) == 1 else 's'} on {clock}) is read by {len(targets)} flop{'' if len(targets) == 1 else 's'}: {shown}")
+    if not readers:
+        print(f"PASS none; the fabric sees {CORE_RESET} through first stages only")
+
     if failures:
         print(f"FAIL: {len(failures)} synchronizer bits or counts miss the rule")
+    if readers_all:
+        print(f"FAIL: {len(readers_all)} flops on {FABRIC_CLOCK} read registers that {CORE_RESET} clears, "
+              f"not through the first stage of a {SYNC_MODULE}")
+    if failures or readers_all:
         return 1
-    print(f"PASS: {len(pairs)} synchronizer bits connect their stages directly")
+    print(f"PASS: {len(pairs)} synchronizer bits connect their stages directly, "
+          f"and {len(fabric)} flops on {FABRIC_CLOCK} see {CORE_RESET} through them only")
     return 0
 
 

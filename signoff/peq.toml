@@ -87,9 +87,9 @@ reason = "the four-phase handshake of an AHB transfer: the fabric's request leve
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_clocks.u_core_sync.meta", "u_clocks.u_core_sync.stable", "u_clocks.u_fabric_sync.meta", "u_clocks.u_fabric_sync.stable"]
+to = ["u_clocks.u_core_sync.meta", "u_clocks.u_core_sync.stable", "u_clocks.u_fabric_sync.meta", "u_clocks.u_fabric_sync.stable", "u_clocks.u_fabric_reset_sync.meta", "u_clocks.u_fabric_reset_sync.stable"]
 modes = ["func", "bist"]
-reason = "rst_n is asserted asynchronously and released through a two-flop synchronizer on each of the core and fabric trees"
+reason = "rst_n is asserted asynchronously and released through a two-flop synchronizer on each of the core and fabric trees; the fabric state machine sees the fabric synchronizer only through a second two-flop synchronizer on hclk, cleared by hresetn"
 
 [[crossing]]
 scheme = "qualified"
@@ -151,6 +151,13 @@ name = "crossing_buffered"
 build = "cp tests/cases/checks/crossing_buffered.v $build/final.v"
 command = "python3 scripts/check_crossings.py $build/final.v"
 says = "FAIL: 2 synchronizer bits or counts miss the rule"
+needs = ["$build/final.v"]
+
+[[fault]]
+name = "crossing_reset_read"
+build = "cp tests/cases/checks/crossing_reset_read.v $build/final.v"
+command = "python3 scripts/check_crossings.py $build/final.v"
+says = "FAIL: 2 flops on hclk read registers that rst_n clears"
 needs = ["$build/final.v"]
 
 [[fault]]

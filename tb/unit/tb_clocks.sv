@@ -8,6 +8,7 @@ module tb_clocks;
     logic       hclk = 1'b0;
     logic       scan_clk = 1'b0;
     logic       rst_n = 1'b0;
+    logic       hresetn = 1'b0;
     logic       test_mode = 1'b0;
     logic       scan_en = 1'b0;
     logic [2:0] clk_group;
@@ -26,6 +27,7 @@ module tb_clocks;
         .clk(clk),
         .hclk(hclk),
         .rst_n(rst_n),
+        .hresetn(hresetn),
         .scan_clk(scan_clk),
         .test_mode(test_mode),
         .scan_en(scan_en),
@@ -88,10 +90,25 @@ module tb_clocks;
 
     task automatic check_release(input string name, input bit fabric, input bit test);
         int edges;
+        int expected;
+
+        // Outside test mode the fabric takes the assertion on its second edge
+        if (fabric && !test) begin
+            wait (ready(fabric) === 1'b1);
+            @(negedge hclk_root);
+        end
         rst_n = 1'b0;
         #1;
+        if (fabric && !test) begin
+            if (ready(fabric) !== 1'b1) begin
+                $error("%s: fabric side reset before an edge of its root", name);
+                errors++;
+            end
+            repeat (2) @(posedge hclk_root);
+            #0.1;
+        end
         if (ready(fabric) !== 1'b0) begin
-            $error("%s: reset not asserted at once", name);
+            $error("%s: reset not asserted in time", name);
             errors++;
         end
         #30;
@@ -110,7 +127,8 @@ module tb_clocks;
             $error("%s: release not on a rising edge of its root", name);
             errors++;
         end
-        if (edges != (test ? 0 : 2)) begin
+        expected = test ? 0 : (fabric ? 4 : 2);
+        if (edges != expected) begin
             $error("%s: released after %0d edges", name, edges);
             errors++;
         end else begin
@@ -121,9 +139,23 @@ module tb_clocks;
     initial begin
         $display("clocks: functional mode");
         #20;
+        hresetn = 1'b1;
         check_roots("functional", 1'b0, 200);
         check_release("core reset", 1'b0, 1'b0);
         check_release("fabric reset", 1'b1, 1'b0);
+
+        // Check that hresetn alone leaves the core ready on the fabric side
+        wait (core_ready_fabric === 1'b1);
+        hresetn = 1'b0;
+        #30;
+        hresetn = 1'b1;
+        #30;
+        if (core_ready_fabric !== 1'b1) begin
+            $error("hresetn alone: core not ready on the fabric side");
+            errors++;
+        end else begin
+            $display("clocks: hresetn alone leaves the core ready");
+        end
 
         $display("clocks: test mode, capture");
         test_mode = 1'b1;

@@ -1,6 +1,6 @@
 // Synchronizers with a buffer and an extra load
 
-module peq (clk, hclk, rst_n, hresetn, scan_clk, test_mode, ahb_sel, dm_valid, request_seen, ack_seen, ack_gated, core_ready, fabric_ready);
+module peq (clk, hclk, rst_n, hresetn, scan_clk, test_mode, ahb_sel, dm_valid, request_seen, ack_seen, ack_gated, core_ready, fabric_ready, core_reset_seen);
   input clk;
   input hclk;
   input rst_n;
@@ -14,6 +14,7 @@ module peq (clk, hclk, rst_n, hresetn, scan_clk, test_mode, ahb_sel, dm_valid, r
   output ack_gated;
   output core_ready;
   output fabric_ready;
+  output core_reset_seen;
   wire core_clock;
   wire fabric_clock;
   wire high;
@@ -24,6 +25,8 @@ module peq (clk, hclk, rst_n, hresetn, scan_clk, test_mode, ahb_sel, dm_valid, r
   wire ack_meta;
   wire core_meta;
   wire fabric_meta;
+  wire fabric_release_n;
+  wire reset_meta;
 
   sg13g2_mux2_1 \u_clocks.u_root_mux_g0.u_cell  (.A0(clk), .A1(scan_clk), .S(test_mode), .X(core_clock));
   sg13g2_mux2_1 \u_clocks.u_root_mux_fabric.u_cell  (.A0(hclk), .A1(scan_clk), .S(test_mode), .X(fabric_clock));
@@ -45,4 +48,8 @@ module peq (clk, hclk, rst_n, hresetn, scan_clk, test_mode, ahb_sel, dm_valid, r
 
   sg13g2_dfrbpq_1 \u_clocks.u_fabric_sync.meta$_DFF_PN0_  (.CLK(fabric_clock), .RESET_B(rst_n), .D(high), .Q(fabric_meta));
   sg13g2_dfrbpq_1 \u_clocks.u_fabric_sync.stable$_DFF_PN0_  (.CLK(fabric_clock), .RESET_B(rst_n), .D(fabric_meta), .Q(fabric_ready));
+
+  sg13g2_inv_1 fabric_invert (.A(fabric_ready), .Y(fabric_release_n));
+  sg13g2_dfrbpq_1 \u_clocks.u_fabric_reset_sync.meta$_DFF_PN0_  (.CLK(fabric_clock), .RESET_B(hresetn), .D(fabric_release_n), .Q(reset_meta));
+  sg13g2_dfrbpq_1 \u_clocks.u_fabric_reset_sync.stable$_DFF_PN0_  (.CLK(fabric_clock), .RESET_B(hresetn), .D(reset_meta), .Q(core_reset_seen));
 endmodule
