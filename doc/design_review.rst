@@ -165,3 +165,32 @@ C13  high      The tester's rst_n in capture reaches the   Open in ``signoff/pen
                gain unit's registers through 7.46 ns of    tree up after routing passed sign-off's     (``runs/22_release.rst``); trial t15
                reset tree, 0.022 ns too late for recovery  timing in trial t15, not yet released       (``runs/24_closure.rst``)
 ===  ========  ==========================================  ==========================================  ==========================================
+
+Findings on release 1.0
+-----------------------
+
+The findings below came from tests and reasoning on release 1.0 after it was
+built.
+
+===  ========  ==========================================  ==========================================  ==========================================
+ID   Severity  Failing case                                Fix                                         Covered by
+===  ========  ==========================================  ==========================================  ==========================================
+D1   high      A first beat taken as both capture buffers  The skid entry records whether bursts were  Bench runs ``test=framing`` and
+               fill was held by a later ENABLE 0 or BIST   allowed when its beat stalled; such a beat  ``test=bist`` (hooks 18 and 19)
+               request, so its burst never completed or    starts once a buffer is free and counts as
+               was trained after the run against cleared   busy
+               valid bits
+D2   high      The fabric state machine read the core      A second synchronizer on hclk, cleared by   Crossing rule in ``make checks``, seen to
+               reset's synchronizer, which rst_n clears    hresetn, carries the core reset to the      fail on the previous netlist; sign-off
+               at any point of an hclk period, in several  fabric; the answer registers have no        ``crossings``; bench run ``test=resets``
+               flops at once, which could leave request    reset; the core serves no request left
+               high and hang the port                      from before rst_n
+D3   medium    A core reset between a lane's update read   The count is cleared by rst_n               Bench run ``test=resets`` (hook 20)
+               and its write left the simulation count of
+               the read-before-write assertion set, so it
+               fired in every later burst
+D4   high      The routed repair set the reset tree bound  The bound is set after the constraints,     Trial t16 and the release sign-off
+               before reading the constraints again,       and the stage stops unless it is in force
+               whose own 8.0 ns bound replaced it, so no
+               repair worked to 7.2 ns (C13)
+===  ========  ==========================================  ==========================================  ==========================================

@@ -73,9 +73,11 @@ First in burst  A beat with ``dm_first`` inside a burst drops the unfinished
 No first        Beats that arrive outside a burst (after a core reset, say)
                 are accepted and dropped until a beat with ``dm_first``
 Both full       ``dm_ready`` falls on the edge after the last beat that fills
-                the second buffer, so one more first beat can be taken. That
-                burst is in progress and is captured once a buffer is free,
-                whatever ENABLE and BIST say
+                the second buffer, so one more first beat can be taken. If
+                bursts were accepted when it was taken, that burst is in
+                progress and is captured once a buffer is free, whatever
+                ENABLE and BIST say later. Otherwise it is held as described
+                below
 Disabled        While CONFIG.ENABLE is 0, ``dm_ready`` is low outside a burst
                 (a burst in progress is completed)
 BIST            ``dm_ready`` is low from the end of the current burst until
@@ -160,7 +162,8 @@ and BUSY get a zero-wait OKAY. An ERROR is the two-cycle ERROR response, with
 no wait cycle before it. ``ahb_rdata`` keeps its last value on writes and on
 decode errors. After a window read that gets ERROR its value is not defined.
 Every access other than ID crosses into the core, and takes wait states
-for the crossing.
+for the crossing. An access that crosses can get the ERROR response after
+some of them (a window access when BIST starts, or the core reset).
 
 ==============  ===========  ====  ===============================================
 Address         Name         Type  Contents
@@ -264,14 +267,23 @@ rst_n alone                The core is reset: capture buffers are emptied,
                            COUNT is cleared. A write-back or copy cut by the
                            reset leaves that modem partly written, with its
                            valid bit clear.
-                           An AHB access waiting on the core ends with ERROR,
-                           and every access other than ID gets ERROR until the
-                           core has left reset. The fabric side is unchanged.
+                           The fabric side sees the reset within three hclk
+                           edges of the fall of rst_n. An AHB access waiting
+                           on the core then ends with ERROR, unless the
+                           core's answer reached the fabric side first, and
+                           every access other than ID gets ERROR until the
+                           core has left reset. A write that the core served
+                           just before the fall can have taken effect although
+                           it ends with ERROR. The fabric side is otherwise
+                           unchanged.
                            A BIST run stops. If ``mbist_en`` is still high,
                            the release is a new request, and ``dm_ready`` can
                            be high for one cycle (the third after the
-                           release) before it takes hold. A burst taken then
-                           is trained and returned before the run.
+                           release) before it takes hold. A first beat taken
+                           then is held, as in the cycles after a BIST
+                           request (Demodulator stream), and its burst starts
+                           when the run has ended and ``mbist_en`` has
+                           fallen.
 hresetn alone              The AHB interface is reset. An access in flight is
                            dropped on the fabric side. A write that has
                            already reached the core completes there. The core,

@@ -418,9 +418,16 @@ ten flops. In functional and BIST modes every group root carries ``clk``, so
 the move changes no function.
 
 ``rst_core_n`` is ``rst_n`` released through a two-flop synchronizer on
-``clk``, and ``core_ready_fabric`` is ``rst_n`` released through a two-flop
-synchronizer on ``hclk``. In test mode both are ``rst_n`` itself. The AHB
-interface flops are reset by ``hresetn`` directly.
+``clk``. The fabric side learns of the core reset through two synchronizers on
+``hclk``: the first is cleared by ``rst_n``, so that it catches the shortest
+legal reset, and the second, cleared by ``hresetn``, passes its state to the
+AHB state machine, so that every fabric flop sees the assertion on the same
+edge. ``core_ready_fabric`` is the second one's output. In test mode
+``rst_core_n`` and ``core_ready_fabric`` are ``rst_n`` itself. The AHB
+interface flops are reset by ``hresetn`` directly. The core's answer registers
+have no reset, and the core takes a request only after it has seen it low once
+after ``rst_n``, so that a request left high by a short core reset is not
+served.
 
 Floorplan
 ---------
