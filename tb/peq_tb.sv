@@ -44,6 +44,10 @@ module peq_tb;
   localparam int HOOK_HELD_FIRST = 18;
   localparam int HOOK_HELD_BIST = 19;
   localparam int HOOK_CORE_RESET_TRAINING = 20;
+  localparam int HOOK_HELD_DISABLED = 21;
+  localparam int HOOK_BIST_ACROSS_RESET = 22;
+  localparam int HOOK_FABRIC_RESET_IN_CORE_RESET = 23;
+  localparam int HOOK_CORE_RESET_SWEEP = 24;
 
   // registers
   localparam logic [15:0] ADDRESS_ID = 16'h0000;
@@ -1236,6 +1240,310 @@ module peq_tb;
     rst_n = 1'b1;
   endtask
 
+  // ENABLE falls during the burst whose last beat fills the second buffer, so the first
+  // beat taken on the next edge was taken while bursts were not allowed. It waits while
+  // ENABLE stays 0, with both buffers free, and its burst completes once ENABLE is 1.
+  task automatic hook_held_disabled(input int held, input int beats, input logic [31:0] disabled_config);
+    logic [31:0] status;
+    longint filled_cycle;
+    int started;
+    int ready_high;
+    bit resp;
+    bit done;
+    started = bursts_started;
+    rs_hold = 1'b1;
+    wait (bursts_started == started + held - 1);
+    register_write(ADDRESS_CONFIG, disabled_config, resp);
+    check(!resp, "CONFIG write got ERROR");
+    check(in_burst && bursts_started == started + held - 1, $sformatf("ENABLE 0 not written inside burst %0d", held - 1));
+    wait (!in_burst);
+    filled_cycle = last_accept_cycle;
+    repeat (4) @(negedge clk);
+    check(bursts_started == started + held && last_accept_cycle == filled_cycle + 1,
+          $sformatf("first beat of burst %0d not taken on the edge after the last beat of burst %0d", held, held - 1));
+    read_status(status);
+    check(status[2:1] == 2'b11, $sformatf("STATUS %h with the first beat of burst %0d taken, not both buffers full", status, held));
+    $display("  first beat of burst %0d taken with ENABLE 0 as both buffers filled, STATUS %h", held, status);
+
+    // free both buffers with ENABLE still 0
+    rs_hold = 1'b0;
+    done = 1'b0;
+    ready_high = 0;
+    for (int wait_cycle = 0; wait_cycle < HELD_LIMIT && !done; wait_cycle++) begin
+      @(negedge clk);
+      if (dm_ready !== 1'b0) ready_high++;
+      done = queue_count == 1;
+    end
+    check(done, $sformatf("bursts before the held first beat not returned %0d cycles after results were released, %0d results still expected",
+          HELD_LIMIT, queue_count));
+    repeat (2000) begin
+      @(negedge clk);
+      if (dm_ready !== 1'b0) ready_high++;
+    end
+    read_status(status);
+    check(queue_count == 1 && head_beats == 0 && status[4:0] == 5'b0,
+          $sformatf("burst whose first beat was taken with ENABLE 0 started while ENABLE is 0: STATUS %h, %0d results still expected",
+          status, queue_count));
+    check(ready_high == 0, $sformatf("dm_ready high in %0d cycles while a first beat taken with ENABLE 0 is held", ready_high));
+    if (beats > 1) check(in_burst && burst_beats == 1, $sformatf("%0d beats of the held burst taken while ENABLE is 0", burst_beats));
+    $display("  first beat still held at cycle %0d with both buffers free, STATUS %h", cycle, status);
+
+    register_write(ADDRESS_CONFIG, disabled_config | 32'h0001_0000, resp);
+    check(!resp, "CONFIG write got ERROR");
+    done = 1'b0;
+    for (int wait_cycle = 0; wait_cycle < HELD_LIMIT && !done; wait_cycle++) begin
+      @(negedge clk);
+      done = queue_count == 0;
+    end
+    check(done, $sformatf("held burst not returned %0d cycles after ENABLE 1", HELD_LIMIT));
+  endtask
+
+  // mbist_en stays high across a core reset, so the release is a new BIST request. dm_ready
+  // is high in the third cycle after the release alone, and the first beat taken then
+  // waits until the run has ended and mbist_en has fallen.
+  task automatic hook_bist_across_reset(input int beats);
+    logic [31:0] status;
+    longint release_cycle;
+    longint release_done_cycle;
+    int started;
+    int results_before;
+    int ready_high;
+    int valid_high;
+    bit running;
+    bit busy;
+    bit done;
+    started = bursts_started;
+    results_before = results_done;
+    mbist_en = 1'b1;
+    running = 1'b0;
+    for (int polls = 0; polls < 100 && !running; polls++) begin
+      read_status(status);
+      running = status[5];
+    end
+    check(running, $sformatf("STATUS %h, BIST not running before the core reset", status));
+    for (int wait_cycle = 0; wait_cycle < 1000 && dm_valid !== 1'b1; wait_cycle++) @(negedge clk);
+    check(dm_valid === 1'b1 && bursts_started == started, "first beat not waiting at the port when rst_n falls");
+
+    // release rst_n with mbist_en high and follow dm_ready edge by edge
+    @(posedge clk);
+    #(clk_period / 4.0);
+    core_reset_assert();
+    repeat (4) @(posedge clk);
+    #(clk_period / 4.0);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    for (int edge_index = 1; edge_index <= 6; edge_index++) begin
+      @(posedge clk);
+      @(negedge clk);
+      check(dm_ready === (edge_index == 3), $sformatf("dm_ready %b in cycle %0d after rst_n rose with mbist_en high, expected %b",
+            dm_ready, edge_index, edge_index == 3));
+    end
+    check(bursts_started == started + 1 && last_accept_cycle == release_cycle + 4,
+          $sformatf("first beat not taken on the fourth edge after rst_n rose: %0d bursts started, last beat at edge %0d",
+          bursts_started - started, last_accept_cycle - release_cycle));
+
+    // watch the run, which the held beat must neither join nor hold up
+    ready_high = 0;
+    valid_high = 0;
+    fork
+      while (mbist_en) begin
+        @(negedge clk);
+        if (mbist_en && dm_ready !== 1'b0) ready_high++;
+        if (mbist_en && rs_valid !== 1'b0) valid_high++;
+      end
+      begin
+        running = 1'b0;
+        busy = 1'b0;
+        for (int polls = 0; polls < 100 && !running; polls++) begin
+          read_status(status);
+          running = status[5];
+          if (status[4:1] != 4'b0) busy = 1'b1;
+        end
+        check(running && !busy, $sformatf("STATUS %h after the core reset with mbist_en high: BIST not running, or a burst captured or trained",
+              status));
+        done = 1'b0;
+        for (int wait_cycle = 0; wait_cycle < 3 * HELD_LIMIT && !done; wait_cycle++) begin
+          @(negedge clk);
+          done = mbist_done === 1'b1;
+        end
+        check(done, $sformatf("mbist_done not high %0d cycles after the core reset with mbist_en high", 3 * HELD_LIMIT));
+        check(results_done == results_before && head_beats == 0, "result of the held burst returned before mbist_done");
+        if (beats > 1) check(in_burst && burst_beats == 1, $sformatf("%0d beats of the held burst taken during the run", burst_beats));
+        else check(!in_burst && bursts_started == started + 1, "one-beat burst not held at mbist_done");
+        $display("  mbist_done at cycle %0d, %0d cycles after rst_n rose, first beat still held", cycle, cycle - release_cycle);
+        repeat (10) @(negedge clk);
+        mbist_en = 1'b0;
+      end
+    join
+    check(ready_high == 0, $sformatf("dm_ready high in %0d cycles of the run after the core reset", ready_high));
+    check(valid_high == 0, $sformatf("rs_valid high in %0d cycles of the run after the core reset", valid_high));
+
+    // wait for the burst to be captured, trained and returned after mbist_en falls
+    release_done_cycle = cycle;
+    done = 1'b0;
+    for (int wait_cycle = 0; wait_cycle < HELD_LIMIT && !done; wait_cycle++) begin
+      @(negedge clk);
+      done = results_done == results_before + 1;
+    end
+    check(done, $sformatf("held burst not returned %0d cycles after mbist_en fell", HELD_LIMIT));
+    if (done) $display("  held burst returned %0d cycles after mbist_en fell", cycle - release_done_cycle);
+  endtask
+
+  // data phase of a transfer driven by hand, one entry a bus cycle
+  localparam int TRACE_LIMIT = 64;
+  logic trace_ready [TRACE_LIMIT];
+  logic trace_resp [TRACE_LIMIT];
+  longint trace_edge [TRACE_LIMIT];
+  int trace_length = 0;
+  longint bus_edges = 0;
+
+  always @(posedge bus_clock) bus_edges++;
+
+  // Drive one transfer and keep HREADYOUT and HRESP for each cycle of its data phase, with
+  // the count of bus clock edges at the start of the cycle. The caller holds the bus.
+  task automatic traced_transfer(input bit write, input logic [15:0] address, input logic [31:0] wdata, output logic [31:0] rdata);
+    trace_length = 0;
+    @(negedge bus_clock);
+    check(ahb_ready === 1'b1, "HREADY low before a traced transfer");
+    ahb_setup(0, write, address, 3'd2, wdata);
+    ahb_present(0);
+    @(negedge bus_clock);
+    ahb_present_idle();
+    ahb_sel = 1'b0;
+    ahb_wdata = write ? wdata : random_next();
+    forever begin
+      trace_ready[trace_length] = ahb_readyout;
+      trace_resp[trace_length] = ahb_resp;
+      trace_edge[trace_length] = bus_edges;
+      trace_length++;
+      if (ahb_readyout !== 1'b0 || trace_length == TRACE_LIMIT) break;
+      @(negedge bus_clock);
+    end
+    rdata = ahb_rdata;
+    @(posedge bus_clock);
+  endtask
+
+  function automatic string trace_text();
+    string text;
+    if (trace_length == TRACE_LIMIT && trace_ready[TRACE_LIMIT - 1] === 1'b0) return $sformatf(" low for %0d cycles", TRACE_LIMIT);
+    text = "";
+    for (int index = 0; index < trace_length; index++) text = {text, $sformatf(" %b%b", trace_ready[index], trace_resp[index])};
+    return text;
+  endfunction
+
+  // Wait cycles are OKAY with HREADYOUT low. They end in one OKAY cycle with HREADYOUT high
+  // or in the two ERROR cycles, the first with HREADYOUT low.
+  function automatic bit trace_legal(output bit error);
+    int last;
+    last = trace_length - 1;
+    error = trace_resp[last] === 1'b1;
+    if (trace_ready[last] !== 1'b1) return 1'b0;
+    if (error && (last < 1 || trace_ready[last - 1] !== 1'b0 || trace_resp[last - 1] !== 1'b1)) return 1'b0;
+    if (!error && trace_resp[last] !== 1'b0) return 1'b0;
+    for (int index = 0; index < last - int'(error); index++) begin
+      if (trace_ready[index] !== 1'b0 || trace_resp[index] !== 1'b0) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Retry CONFIG after rst_n rises until it is OKAY, within three clk and seven hclk
+  // cycles of the rise. The caller holds the bus.
+  task automatic retry_config(input real release_time, input logic [31:0] config_value, input string what);
+    real delay;
+    bit okay;
+    okay = 1'b0;
+    for (int attempt = 0; attempt < 20 && !okay; attempt++) begin
+      ahb_setup(0, 1'b0, ADDRESS_CONFIG, 3'd2, 32'h0);
+      ahb_run(1);
+      if (!op_resp[0]) begin
+        okay = 1'b1;
+        delay = op_accept_time[0] - release_time;
+        check(op_rdata[0] == config_value, $sformatf("CONFIG retried %s is %h, expected %h", what, op_rdata[0], config_value));
+        check(delay <= 3.0 * clk_period + 7.0 * hclk_period, $sformatf("CONFIG retried %s still gave ERROR %0.1f ns after rst_n rose",
+              what, delay));
+      end
+    end
+    check(okay, $sformatf("CONFIG retried %s never answered OKAY", what));
+  endtask
+
+  // With the core in reset, a CONFIG read in the first cycle after a fabric reset is taken
+  // and ends with ERROR once the fabric side sees the core reset again.
+  task automatic hook_fabric_reset_in_core_reset(input logic [31:0] config_value);
+    logic [31:0] data;
+    real release_time;
+    bit error;
+    bit legal;
+    @(posedge clk);
+    #(clk_period / 4.0);
+    core_reset_assert();
+    ahb_acquire();
+    repeat (4) @(negedge bus_clock);
+    hresetn = 1'b0;
+    repeat (2) @(posedge bus_clock);
+    #1.0;
+    hresetn = 1'b1;
+    traced_transfer(1'b0, ADDRESS_CONFIG, 32'h0, data);
+    legal = trace_legal(error);
+    check(legal && error, $sformatf("CONFIG read in the first cycle after hresetn, rst_n low: HREADYOUT and HRESP%s, not the ERROR response",
+          trace_text()));
+    $display("  CONFIG read in the first cycle after hresetn with rst_n low:%s", trace_text());
+    repeat (2) @(posedge clk);
+    #(clk_period / 4.0);
+    rst_n = 1'b1;
+    release_time = $realtime;
+    retry_config(release_time, config_value, "after the core reset");
+    ahb_release();
+  endtask
+
+  // Sweep the fall of rst_n over a CONFIG read. A read still waiting on the core stops
+  // waiting within three bus clock edges of the fall and ends with ERROR, unless the core's
+  // answer reached the fabric side first.
+  task automatic hook_core_reset_sweep(input logic [31:0] config_before, input logic [31:0] config_reset, input int phases,
+                                       input int step_ps);
+    logic [31:0] data;
+    longint fall_edges;
+    longint final_edge;
+    real offset;
+    string what;
+    int error_phases;
+    bit error;
+    bit legal;
+    error_phases = 0;
+    for (int phase = 0; phase < phases; phase++) begin
+      expect_write(ADDRESS_CONFIG, config_before, 1'b0, "CONFIG before a core reset");
+      offset = 1.0 + phase * step_ps / 1000.0;
+      what = $sformatf("CONFIG read with rst_n falling %0.1f ns after its address edge", offset);
+      ahb_acquire();
+      fork
+        traced_transfer(1'b0, ADDRESS_CONFIG, 32'h0, data);
+        begin
+          @(negedge bus_clock);
+          @(posedge bus_clock);
+          #(offset);
+          core_reset_assert();
+          fall_edges = bus_edges;
+        end
+      join
+      legal = trace_legal(error);
+      final_edge = trace_edge[trace_length - 1 - int'(error && trace_length > 1)];
+      check(legal, $sformatf("%s: HREADYOUT and HRESP%s, no legal response", what, trace_text()));
+      if (legal) begin
+        check(final_edge <= fall_edges + 3, $sformatf("%s: still waiting %0d edges after the fall", what, final_edge - fall_edges));
+        if (!error) check(data == config_before, $sformatf("%s: OKAY with %h, expected %h", what, data, config_before));
+        if (error) error_phases++;
+        $display("  rst_n fell %0.1f ns after the address edge: %s after %0d cycles,%s", offset, response_name(error), trace_length,
+                 trace_text());
+      end
+      repeat (2) @(posedge clk);
+      #(clk_period / 4.0);
+      rst_n = 1'b1;
+      retry_config($realtime, config_reset, $sformatf("after rst_n fell %0.1f ns after the address edge", offset));
+      ahb_release();
+    end
+    check(error_phases > 0, "no CONFIG read was cut by the core reset");
+    $display("  %0d of %0d CONFIG reads ended with ERROR", error_phases, phases);
+  endtask
+
   // reset bypass: in test mode the registers answer in the first cycle after rst_n
   task automatic hook_scan_reset(input logic [31:0] config_value);
     @(negedge bus_clock);
@@ -1435,6 +1743,11 @@ module peq_tb;
       HOOK_HELD_FIRST: hook_held_first(int'(hook_argument[number][0]), hook_argument[number][1]);
       HOOK_HELD_BIST: hook_held_bist(int'(hook_argument[number][0]));
       HOOK_CORE_RESET_TRAINING: hook_core_reset_training(int'(hook_argument[number][0]));
+      HOOK_HELD_DISABLED: hook_held_disabled(int'(hook_argument[number][0]), int'(hook_argument[number][1]), hook_argument[number][2]);
+      HOOK_BIST_ACROSS_RESET: hook_bist_across_reset(int'(hook_argument[number][0]));
+      HOOK_FABRIC_RESET_IN_CORE_RESET: hook_fabric_reset_in_core_reset(hook_argument[number][0]);
+      HOOK_CORE_RESET_SWEEP: hook_core_reset_sweep(hook_argument[number][0], hook_argument[number][1], int'(hook_argument[number][2]),
+                                                   int'(hook_argument[number][3]));
       default: fail($sformatf("unknown hook %0d", number));
     endcase
   endtask
@@ -1455,6 +1768,8 @@ module peq_tb;
       HOOK_DISABLED: fork begin run_hook(HOOK_DISABLED); hooks_active--; end join_none
       HOOK_HELD_FIRST: fork begin run_hook(HOOK_HELD_FIRST); hooks_active--; end join_none
       HOOK_HELD_BIST: fork begin run_hook(HOOK_HELD_BIST); hooks_active--; end join_none
+      HOOK_HELD_DISABLED: fork begin run_hook(HOOK_HELD_DISABLED); hooks_active--; end join_none
+      HOOK_BIST_ACROSS_RESET: fork begin run_hook(HOOK_BIST_ACROSS_RESET); hooks_active--; end join_none
       default: begin
         fail($sformatf("hook %0d cannot run alongside the plan", number));
         hooks_active--;

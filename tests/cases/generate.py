@@ -64,6 +64,10 @@ HOOK_SCAN_RESETS = 17
 HOOK_HELD_FIRST = 18
 HOOK_HELD_BIST = 19
 HOOK_CORE_RESET_TRAINING = 20
+HOOK_HELD_DISABLED = 21
+HOOK_BIST_ACROSS_RESET = 22
+HOOK_FABRIC_RESET_IN_CORE_RESET = 23
+HOOK_CORE_RESET_SWEEP = 24
 
 CONFIG_DEFAULT = 0x00010406
 
@@ -604,6 +608,14 @@ def plan_ahb():
     plan.read(ADDRESS_VALID + 4 * 8)
     plan.read_taps(287, (0, 7, 23))
     plan.read(ADDRESS_COUNT)
+
+    plan.label("fabric reset during a core reset, CONFIG read in the first cycle after it")
+    plan.config(config_value(8, 3))
+    plan.hook(HOOK_FABRIC_RESET_IN_CORE_RESET, [CONFIG_DEFAULT])
+    plan.engine.core_reset()
+    plan.engine.fabric_reset()
+    plan.read(ADDRESS_COUNT)
+    plan.read_valid()
     plan.save()
 
 
@@ -668,6 +680,36 @@ def plan_resets():
     plan.burst(source, 7, 0, 48, 0)
     plan.wait()
     plan.read(ADDRESS_COUNT)
+
+    # mbist_en is raised on an idle engine and held across a core reset. The first beat
+    # waits at the port from before the reset and is taken in the one cycle of dm_ready.
+    # The result is expected after the beats, because the reset drops expected results.
+    for length in (1, 3):
+        plan.label("core reset during BIST with mbist_en held, then a %d-beat burst" % length)
+        plan.gap(8)
+        plan.hook(HOOK_BIST_ACROSS_RESET, [length], fork=True)
+        plan.engine.core_reset()
+        plan.engine.bist()
+        received, reference = source.burst(length, CHANNELS[length])
+        beats = plan.frame(received, reference, length, 49)
+        results = [plan.engine.beat(*beat) for beat in beats]
+        plan.record(beats)
+        for result in results:
+            if result is not None:
+                assert result.status & STATUS_UNIT_PREEQ
+                plan.expect(result)
+        plan.join()
+        plan.gap(0)
+        plan.wait()
+        plan.read(ADDRESS_STATUS)
+        plan.read(ADDRESS_COUNT)
+
+    plan.label("core reset at 16 points of a CONFIG read")
+    plan.hook(HOOK_CORE_RESET_SWEEP, [config_value(8, 3), CONFIG_DEFAULT, 16, 4700])
+    plan.engine.core_reset()
+    plan.read(ADDRESS_COUNT)
+    plan.read(ADDRESS_STATUS)
+    plan.read_valid()
     plan.save()
 
 
@@ -800,6 +842,31 @@ def plan_framing():
         plan.send(beats)
         plan.join()
         plan.wait()
+    plan.read(ADDRESS_COUNT)
+
+    # ENABLE is written 0 during the fifth burst, long enough for the write to land, whose
+    # last beat fills the second buffer. The first beat of the sixth is taken on the next
+    # edge and must wait for ENABLE 1.
+    for sixth in (3, 1):
+        plan.label("ENABLE 0 during the burst that fills both buffers, then a %d-beat sixth burst" % sixth)
+        plan.hook(HOOK_HELD_DISABLED, [6, sixth, config_value(6, 4, 0)], fork=True)
+        beats = []
+        for index in range(6):
+            length = 3 if index < 4 else (64 if index == 4 else sixth)
+            received, reference = source.burst(length, CHANNELS[index])
+            beats += plan.frame(received, reference, index, 150 + 10 * sixth + index)
+        held = len(beats) - sixth
+        results = [plan.engine.beat(*beat) for beat in beats[:held]]
+        plan.engine.write(ADDRESS_CONFIG, config_value(6, 4, 0))
+        plan.engine.write(ADDRESS_CONFIG, config_value(6, 4))
+        results += [plan.engine.beat(*beat) for beat in beats[held:]]
+        for result in results:
+            if result is not None:
+                plan.expect(result)
+        plan.record(beats)
+        plan.join()
+        plan.wait()
+    plan.read(ADDRESS_CONFIG)
     plan.read(ADDRESS_COUNT)
     plan.save()
 
