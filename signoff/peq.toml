@@ -87,9 +87,9 @@ reason = "the four-phase handshake of an AHB transfer: the fabric's request leve
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_clocks.u_core_sync.meta", "u_clocks.u_core_sync.stable", "u_clocks.u_fabric_sync.meta", "u_clocks.u_fabric_sync.stable", "u_clocks.u_fabric_reset_sync.meta", "u_clocks.u_fabric_reset_sync.stable"]
+to = ["u_clocks.u_core_sync.meta", "u_clocks.u_core_sync.stable", "u_clocks.u_fabric_sync.meta", "u_clocks.u_fabric_sync.stable"]
 modes = ["func", "bist"]
-reason = "rst_n is asserted asynchronously and released through a two-flop synchronizer on each of the core and fabric trees; the fabric state machine sees the fabric synchronizer only through a second two-flop synchronizer on hclk, cleared by hresetn"
+reason = "rst_n is asserted asynchronously and released through a two-flop synchronizer on each of the core and fabric trees; the fabric state machine reads the fabric synchronizer only through a second two-flop synchronizer on hclk, cleared by hresetn, which is a path within hclk and no crossing"
 
 [[crossing]]
 scheme = "qualified"
