@@ -137,27 +137,47 @@ once more after the sizing. The flow then read +0.046 ns of setup and
 
 The other sign-off checks and the project's own checks were not run on t15,
 and release 1.0 was built from ``ae5331e``, the flow of t13, before t15 had
-shown this. The sizing and the last hold repair are on the branch
-``reset-tree``.
+shown this.
+
+t16, the bound in force
+-----------------------
+
+t13's bound never acted: the routed repair set it and then read the flow
+constraints again, whose own bound of 8.0 ns on the same paths replaced it.
+The required delay at the ``h_ring`` reset pins read 7.74 ns, not 6.94 ns.
+t16 sets the bound after that read, on the RTL of release 1.0, and the stage
+now stops unless every path from ``rst_n`` is held to it. Before the repair
+the routed tree took 7.83 ns against 6.92 ns required, and after it 6.52 ns
+against 6.94 ns. Sign-off's ``slack``, ``electrical`` and ``parasitics`` on t16::
+
+   PASS  electrical   37 of 37 items passed, 576 s
+   PASS  parasitics   3 of 3 items passed, 579 s
+   FAIL  slack        84 of 85 items passed, 580 s
+           fail pending/recovery/capture/slow_1p08V_125C: nothing fails under the pending row
+           peq:slack:recovery/capture/slow_1p08V_125C: remove the row
+   figures: period_ns=8 setup_slack_ns=0.14316 hold_slack_ns=0.015972
+
+The one failing item is the pending row of the miss, which was then removed.
+t16 needs no sizing of the tree, so t15's change is not in the flow.
 
 Results
 -------
 
-===========================================  ==============  ==============  ==============  ==============
-Figure                                       t10, padded     t11, padded     t11, p21's      t15, padded
-===========================================  ==============  ==============  ==============  ==============
-Flow setup, slow                             +0.095 ns       +0.018 ns       +0.068 ns       +0.046 ns
-Flow hold, fast                              +0.005 ns       +0.012 ns       +0.066 ns       +0.088 ns
-Sign-off setup (all modes)                   +0.169 ns       -0.022 ns       not run         +0.124 ns
-Sign-off hold                                +0.007 ns       +0.017 ns       not run         +0.085 ns
-Sign-off electrical                          2 pins over     pass            not run         pass
-clk insertion, slow, max                     2.408 ns        2.440 ns        2.696 ns        not run
-clk skew, slow                               0.515 ns        0.417 ns        0.313 ns        not run
-clk insertion and skew, fast                 1.119, 0.253    1.151, 0.221    1.308, 0.253    not run
-Shift stagger, fast, least gap               5.477 ns        5.391 ns        5.221 ns        not run
-Hold buffers, share of cell area             1.093%          1.168%          1.593%          not run
-Global route overflow, router violations     0, 0            0, 0            0, 0            0, 0
-===========================================  ==============  ==============  ==============  ==============
+===========================================  ==============  ==============  ==============  ==============  ==================
+Figure                                       t10, padded     t11, padded     t11, p21's      t15, padded     t16, rel1 RTL  
+===========================================  ==============  ==============  ==============  ==============  ==================
+Flow setup, slow                             +0.095 ns       +0.018 ns       +0.068 ns       +0.046 ns       +0.075 ns
+Flow hold, fast                              +0.005 ns       +0.012 ns       +0.066 ns       +0.088 ns       +0.011 ns
+Sign-off setup (all modes)                   +0.169 ns       -0.022 ns       not run         +0.124 ns       +0.143 ns
+Sign-off hold                                +0.007 ns       +0.017 ns       not run         +0.085 ns       +0.016 ns
+Sign-off electrical                          2 pins over     pass            not run         pass            pass
+clk insertion, slow, max                     2.408 ns        2.440 ns        2.696 ns        not run         not run
+clk skew, slow                               0.515 ns        0.417 ns        0.313 ns        not run         not run
+clk insertion and skew, fast                 1.119, 0.253    1.151, 0.221    1.308, 0.253    not run         not run
+Shift stagger, fast, least gap               5.477 ns        5.391 ns        5.221 ns        not run         not run
+Hold buffers, share of cell area             1.093%          1.168%          1.593%          not run         not run
+Global route overflow, router violations     0, 0            0, 0            0, 0            0, 0            0, 0
+===========================================  ==============  ==============  ==============  ==============  ==================
 
 The clock figures are those of ``make checks``. The flow of t11 is that of
 the release but for the routed repair's reset bound, which changed no cell
@@ -170,9 +190,9 @@ p21's netlist at sign-off.
 The change of t15
 -----------------
 
-The branch ``reset-tree`` holds it as one commit on ``ae5331e``. In case the
-branch is not at hand, this is the change, which ``git apply`` takes from the
-project root:
+The flow does not use it, since t16 meets recovery without it. It applies
+with ``git apply`` from the project root at commit ``ae5331e``, and is kept
+here outside the build and CI:
 
 .. code-block:: diff
 
