@@ -18,12 +18,14 @@ set clock_trunk_cell sg13g2_buf_16
 set clock_trunk_spacing 1200
 set clock_trunk_offset -10
 
-# Tree cells. The root and the trunk of each group's tree are strong buffers and
-# inverters, and every leaf is an sg13g2_inv_4, which drives a cluster of eight
+# Tree cells. The root and the trunk of each group's tree are the strongest buffers
+# and inverters, and every leaf is an sg13g2_inv_4, which drives a cluster of eight
 # flops within the slew aim. With the builder free to pick its leaves, a netlist of
-# 281 more cells got sg13g2_buf_4 leaves and two more levels (trial ar1).
+# 281 more cells got sg13g2_buf_4 leaves and two more levels (trial ar1). With the x8
+# cells allowed as well, the store's read registers sat behind x8 stages of up to
+# 0.26 ns each, 0.6 ns after the earliest sinks of their group (run rel2).
 set cts_root_buffer sg13g2_buf_16
-set cts_tree_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_inv_16 sg13g2_inv_8}
+set cts_tree_cells {sg13g2_buf_16 sg13g2_inv_16}
 set cts_leaf_cell sg13g2_inv_4
 
 # Sink clusters. The kit's fanout limit of 8 binds the leaves.
