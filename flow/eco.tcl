@@ -292,6 +292,25 @@ for {set round 1} {$round <= $slew_mend_rounds} {incr round} {
 }
 puts "Pins over the slew limit at the end: [llength [slew_violators]]"
 
+# Repair the antennas that the routing of the repairs left. The repair at global
+# route sees only its own routes, and in run rel3 the slew mend's routing left rst_n
+# with 580 times the gate area of its input buffer on TopMetal1, over the limit of
+# 200 at sign-off.
+set antennas [check_antennas -report_file $build/eco_antennas_before.rpt]
+puts "Antenna violations after the repairs: $antennas"
+if {$antennas > 0} {
+  set before [cell_states]
+  global_route -start_incremental
+  remove_fillers
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  detailed_placement
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+  route_changes $before "the antenna repair" $build/antenna_congestion.rpt
+  read_corner_parasitics antenna_repair_after
+}
+
 # Count what the router could not mend
 set drc_report $build/eco_drc.rpt
 drt::check_drc -output_file $drc_report
