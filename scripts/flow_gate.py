@@ -9,13 +9,16 @@ SLACK = re.compile(r"^(\w+)\s+setup worst slack (\S+) ns, hold worst slack (\S+)
 
 
 def read_pending(path):
-    keys = set()
+    """Each row's key and the figure that its reason starts with, if any"""
+    rows = {}
     with open(path) as pending:
         for line in pending:
             line = line.strip()
             if line and not line.startswith("#"):
-                keys.add(line.split()[0])
-    return keys
+                fields = line.split(None, 1)
+                figure = re.match(r"(\d+)\b", fields[1]) if len(fields) > 1 else None
+                rows[fields[0]] = int(figure.group(1)) if figure else None
+    return rows
 
 
 def read_slack(path):
@@ -71,27 +74,30 @@ def main():
     for corner, (setup, hold) in sorted(figures.items()):
         print("flow gate: %s corner setup %.3f ns, hold %.3f ns" % (corner, setup, hold))
         if setup < 0:
-            misses.append(("flow_setup_slack", "%s setup %.3f ns" % (corner, setup)))
+            misses.append(("flow_setup_slack", "%s setup %.3f ns" % (corner, setup), 0))
         if hold < 0:
-            misses.append(("flow_hold_slack", "%s hold %.3f ns" % (corner, hold)))
+            misses.append(("flow_hold_slack", "%s hold %.3f ns" % (corner, hold), 0))
 
     # check global route overflow
     if args.congestion:
         overflow = read_overflow(args.congestion)
         print("flow gate: %d gcell edges over capacity after global route" % overflow)
         if overflow:
-            misses.append(("flow_overflow", "%d gcell edges over capacity" % overflow))
+            misses.append(("flow_overflow", "%d gcell edges over capacity" % overflow, overflow))
 
     # check the router's markers
     if args.router:
         violations = read_router(args.router)
         print("flow gate: %d router violations" % violations)
         if violations:
-            misses.append(("flow_router_violations", "%d violations" % violations))
+            misses.append(("flow_router_violations", "%d violations" % violations, violations))
 
     failed = False
-    for key, text in misses:
-        if key in pending:
+    for key, text, count in misses:
+        if key in pending and pending[key] is not None and count > pending[key]:
+            print("flow gate: FAIL, more than the %d listed as %s in %s: %s" % (pending[key], key, args.pending, text))
+            failed = True
+        elif key in pending:
             print("flow gate: open, listed as %s: %s" % (key, text))
         else:
             print("flow gate: FAIL, not listed in %s: %s (%s)" % (args.pending, text, key))
