@@ -120,8 +120,8 @@ plan states the cell count at synthesis (G8).
 Closure findings
 ----------------
 
-The findings below came from reading the routed block of p21, its clock
-trees and its sign-off, ahead of the hand-off.
+The findings below came from reading the routed blocks from p21 on, their
+clock trees and their sign-off.
 
 ===  ========  ==========================================  ==========================================  ==========================================
 ID   Severity  Failing case                                Fix                                         Covered by
@@ -161,9 +161,15 @@ C12  medium    Four mutants survived                       Mutant 15 proved equa
                                                            clock unit; a bench check refuses the       ``test=resets`` (``runs/23_surviving_mutants.rst``);
                                                            short reset that mutant 90 needs; 6 and     6 and 104 open
                                                            104 rest on reasoning
-C13  high      The tester's rst_n in capture reaches the   Open in ``signoff/pending``. Sizing the     Sign-off of release run rel1
-               gain unit's registers through 7.46 ns of    tree up after routing passed sign-off's     (``runs/22_release.rst``); trial t15
-               reset tree, 0.022 ns too late for recovery  timing in trial t15, not yet released       (``runs/24_closure.rst``)
+C13  high      The tester's rst_n in capture reaches the   The routed repair holds the tree from       Sign-off of the release run
+               gain unit's registers through 7.46 ns of    rst_n to 7.2 ns, with the bound set after   (``runs/25_release.rst``); trial t16
+               reset tree, 0.022 ns too late for recovery  the constraints are read (D4)               (``runs/24_closure.rst``)
+C14  high      With the netlist of the capture and reset   The trees are built of sg13g2_buf_16 and    ``make checks`` on trial t17 and the
+               mends the store's read registers sat        sg13g2_inv_16 alone above the leaves        release run (``runs/25_release.rst``)
+               behind x8 tree stages, 0.6 ns after the
+               earliest sinks of group 1: clk skew 0.598
+               ns, hold buffers 2.07% and shift IR drop
+               1.67% (run rel2)
 ===  ========  ==========================================  ==========================================  ==========================================
 
 Findings on release 1.0

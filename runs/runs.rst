@@ -151,6 +151,12 @@ t12-b  routed repair        -0.013 (C)   n/a       +0.094 C  2 edges     0      
 t13-b  routed repair        +0.018 (C)   0         +0.012 C  0           0                 4.744        ``24_closure.rst``
 t14-b  routed repair        +0.047 (C)   0         -0.003 C  0           0                 4.748        ``24_closure.rst``
 rel1   sign-off             +0.018 (C)   0         +0.012 C  0           0                 4.744        ``22_release.rst``
+t16    routed repair        +0.075 (C)   0         +0.011 C  0           0                 4.745        ``24_closure.rst``
+rel2   sign-off             +0.038 (C)   0         +0.080 C  1 edge      0                 4.766        ``25_release.rst``
+t17    routed repair        +0.234 (C)   0         +0.075 C  2 edges     0                 4.771        ``25_release.rst``
+rel3   sign-off             +0.234 (C)   0         +0.075 C  2 edges     0                 4.771        ``25_release.rst``
+t18    routed repair        +0.233 (C)   0         +0.075 C  2 edges     0                 4.771        ``25_release.rst``
+rel5   sign-off             +0.233 (C)   0         +0.075 C  2 edges     0                 4.771        ``25_release.rst``
 =====  ===================  ===========  ========  ========  ==========  ================  ===========  ===========================
 
 Synthesis slack (run LC) is by ideal clocks and fan-out wire estimates before
@@ -183,3 +189,10 @@ resistances from t7 on. t12 has its own netlist, since synthesis read the
 constraints that it changed. t13 gives the same layout as t11, and rel1, the
 release 1.0 build from a clean checkout at ``ae5331e``, the same as t13. Its
 figures are the flow's; sign-off's are in ``22_release.rst``.
+
+t16 is release 1.0's RTL with the reset tree bound in force in the routed repair.
+rel2 is a clean build at ``0a021ac``, the first with the capture and reset mends,
+and t17 its netlist with the tree built of the strongest cells alone (``3b586be``). rel3 is a clean build
+at ``3b586be`` with t17's layout, t18 its routed database through the routed
+repair with the antenna repair, and rel5, the release 1.1 build from a clean
+checkout at ``7a7450f``, gives t18's layout.

@@ -8,60 +8,60 @@ unity, stores the 24 taps around it and returns them with the modem's service
 ID. It is one flat block, `peq`, in IHP SG13G2 at 125 MHz, with six RLS lanes,
 16 SRAMs and staggered-clock scan in 24 chains.
 
-![Routed layout of release 1.0](runs/final.png)
+![Routed layout of release 1.1](runs/final.png)
 
-Release 1.0 is commit `ae5331e`, built by one `make signoff` from a clean
-checkout (run rel1, `runs/22_release.rst`). **It is not signed off.**
-The hand-off that it wrote is in the build folder's `handoff/` (GDS, abstract,
-timing views, netlist, SPEF, resolved mode constraints and chain tables).
-`signoff run` in full on that build ends in SIGNOFF FAIL on one item: recovery
-in capture mode misses by 0.022 ns at 6 of 3,009 endpoints, where the
-tester's `rst_n` reaches registers of the gain unit through a reset tree of
-7.46 ns with about 7.44 ns to spend. Every other sign-off check passes,
-DRC, LVS, setup and hold in the functional, shift and BIST modes, the
-electrical limits, equivalence, the bench, coverage and the mutants among
-them. The project's own checks of the routed design pass too, except the
-hand-off's stand-alone timing, which fails on the same path. The miss was listed in
-`signoff/pending` after the run. Three fixes were tried (`runs/24_closure.rst`), and the
-last one, which sizes up the reset tree after routing, is kept on the branch
-`reset-tree`, and written out in `runs/24_closure.rst`, until a full run
-shows it at sign-off.
+Release 1.1 is commit `7a7450f`, built by one `make signoff` from a clean
+checkout (run rel5, `runs/25_release.rst`). Sign-off ends in **SIGNOFF PASS**:
+all 30 checks that apply pass, among them DRC, LVS, antennas, setup and hold
+in the functional, shift, capture and BIST modes, the electrical limits,
+crossings, equivalence, the bench, coverage and the mutants. The project's
+own checks of the routed design pass too: the floorplan and scan check,
+hold-buffer area, crossings, clock trees and stagger, shift IR drop, the
+abstract, the hand-off's stand-alone timing and views, the mutant proofs and
+the three netlist simulations. `make signoff` exited 0 after 91 minutes. The hand-off that
+the run wrote is in the build folder's `handoff/` (GDS, abstract, timing
+views, netlist, SPEF, resolved mode constraints and chain tables). One miss of
+the project's own flow gate stays listed in `signoff/pending`: global route
+ends with 2 gcell edges over capacity by one track each, which the detailed
+router routes without a violation.
 
-Every figure below comes from run rel1 at commit `ae5331e` unless its row
+Every figure below comes from run rel5 at commit `7a7450f` unless its row
 names another run. Later commits change documents only. `make ci` passed at
-`ae5331e` from a clean clone with an empty home folder in 29 minutes. `runs/signoff.csv` holds its sign-off figures, written by
+`7a7450f` from a clean clone with an empty home folder in 40 minutes, beside
+the release run. `runs/signoff.csv` holds its sign-off figures, written by
 `signoff run --record`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.0 ns at 1.08 V, 125 C, with 5% OCV and 3% uncertainty | setup slack +0.113 ns in the functional and BIST modes and +0.594 ns in shift at sign-off; capture misses by 0.022 ns (recovery from `rst_n`, listed) | rel1 |
-| Hold | met at every corner | hold slack +0.017 ns at sign-off, fast corner | rel1 |
-| Cells | about 110,000 | 147,145 synthesized at 6 lanes (141,372 logic cells), 185,107 placed | rel1 |
-| Cycles a symbol | 1,152 / 6 + 24 = 216 (locked goal) | 212, counted as the growth of the time from a burst's last accepted beat to the rise of `rs_valid` for its result, from a 24-symbol to a 128-symbol burst on an idle engine, over the 104 added symbols and rounded up | bench run `test=workload` in rel1 |
-| Cycles a 128-symbol burst | 27,648 (locked goal) | 27,187, counted as the time that STATUS bit 3 is high for a 128-symbol burst on an idle engine, taken midway between the STATUS reads around each edge | bench run `test=workload` in rel1 |
-| Taps against the model | bit for bit | bit for bit on every recorded burst | bench run `test=cases` in rel1 |
-| Bench, coverage and mutants | BENCH PASS; 90% of lines and branches; 26 of 30 and 14 of 20 mutants caught | BENCH PASS in all runs; lines 98.3%, branches 97.3%; 28 of 30 and 18 of 20 | rel1 |
-| Outline | at most 6,970,000 um2 (locked goal), 1.5:1, 62% starting utilization | die 3,231.90 x 2,154.60 um (6,963,452 um2), 1.5:1, fixed at freeze; 70.5% of the core with the tree and repairs | rel1, `make check` |
-| Scan | 24 chains within ten flops, three groups of eight | 24 chains of 750 to 751 flops, one lockup latch, 18,005 scan flops | rel1, `make check` |
-| Routing | no overflow, no router violation | 0 gcell edges over capacity, 0 router violations; routing, antennas, DRC and LVS pass at sign-off | rel1 |
-| Electrical limits | Liberty's and the SDC's slew, load and fanout limits | met in every mode at every corner at sign-off | rel1 |
-| Equivalence | routed netlist equal to the RTL | proved by sign-off, and in two steps through the synthesis netlist in `make ci` | rel1; `make ci` at `ae5331e` |
-| Clock trees | insertion at most 3.0 ns, skew at most 0.5 ns a domain | clk: insertion at most 2.440 ns slow and 1.151 ns fast, skew 0.417 and 0.221 ns; hclk: at most 1.182 ns, skew 0.028 and 0.014 ns | rel1, `make checks` |
-| Shift stagger | group edges at least 5 ns apart at the flops | at least 12.831 ns slow and 5.391 ns fast | rel1, `make checks` |
-| Static IR drop | 1.6% at the workload (2% at 1.25 times) | functional 1.22% at sign-off; shift workload 1.485% VDD and 1.295% VSS, 1.857% and 1.618% at 1.25 times | rel1, sign-off and `make checks` |
-| Hold buffers | under 2% of cell area | 1.168% (2,431 cells, 31,119 um2) | rel1, `make checks` |
-| Power | reported | 194.6 mW at sign-off (functional workload) | rel1 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 29 checks pass, `slack` fails on capture recovery only | rel1 |
-
+| Core clock | 8.0 ns at 1.08 V, 125 C, with 5% OCV and 3% uncertainty | setup slack +0.302 ns in the functional and BIST modes, +1.649 ns in shift and +0.892 ns in capture (recovery from `rst_n`) at sign-off | rel5 |
+| Hold | met at every corner | hold slack +0.068 ns at sign-off, fast corner | rel5 |
+| Cells | about 110,000 | 147,112 synthesized at 6 lanes (18,011 registers), 186,409 in the routed block without fill | rel5 |
+| Cycles a symbol | 1,152 / 6 + 24 = 216 (locked goal) | 212, counted as the growth of the time from a burst's last accepted beat to the rise of `rs_valid` for its result, from a 24-symbol to a 128-symbol burst on an idle engine, over the 104 added symbols and rounded up | bench run `test=workload` in rel5 |
+| Cycles a 128-symbol burst | 27,648 (locked goal) | 27,187, counted as the time that STATUS bit 3 is high for a 128-symbol burst on an idle engine, taken midway between the STATUS reads around each edge | bench run `test=workload` in rel5 |
+| Taps against the model | bit for bit | bit for bit on every recorded burst | bench run `test=cases` in rel5 |
+| Bench, coverage and mutants | BENCH PASS; 90% of lines and branches; 26 of 30 and 14 of 20 mutants caught | BENCH PASS in all runs; lines 98.7%, branches 97.8%; 28 of 30 and 18 of 20 | rel5 |
+| Outline | at most 6,970,000 um2 (locked goal), 1.5:1, 62% starting utilization | die 3,231.90 x 2,154.60 um (6,963,452 um2), 1.5:1, fixed at freeze; 70.9% of the core with the tree and repairs | rel5, `make check` and `make checks` |
+| Scan | 24 chains within ten flops, three groups of eight | 24 chains of 750 to 751 flops, one lockup latch, 18,011 scan flops | rel5, `make check` |
+| Routing | no overflow, no router violation | 2 gcell edges over capacity after global route (listed), 0 router violations; routing, antennas, DRC and LVS pass at sign-off | rel5 |
+| Electrical limits | Liberty's and the SDC's slew, load and fanout limits | met in every mode at every corner at sign-off | rel5 |
+| Equivalence | routed netlist equal to the RTL | proved by sign-off, and in two steps through the synthesis netlist in `make ci` | rel5; `make ci` at `7a7450f` |
+| Clock trees | insertion at most 3.0 ns, skew at most 0.5 ns a domain | clk: insertion at most 2.448 ns slow and 1.210 ns fast, skew 0.310 and 0.208 ns; hclk: at most 1.107 ns and 0.480 ns, skew 0.035 and 0.020 ns | rel5, `make checks` |
+| Shift stagger | group edges at least 5 ns apart at the flops | at least 12.820 ns slow and 5.375 ns fast | rel5, `make checks` |
+| Static IR drop | 1.6% at the workload (2% at 1.25 times) | functional 1.17% VDD and 1.09% VSS at sign-off; shift workload 1.590% VDD and 1.577% VSS, 1.988% and 1.971% at 1.25 times | rel5, sign-off and `make checks` |
+| Hold buffers | under 2% of cell area | 1.587% (3,193 cells, 42,724 um2) | rel5, `make checks` |
+| Power | reported | 197.2 mW at sign-off (functional workload) | rel5 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | rel5 |
 ## Status
 
 Closed:
 
 - The specification (`doc/plan.rst`) with its floorplan, budgets and
   clocking, the interface guide, the bit-accurate model and the full RTL. The
-  RTL changed once after freeze, to read `lane_word` and `shift` through views
+  RTL changed after freeze to read `lane_word` and `shift` through views
   padded with zeros, which the reference synthesis had reported as reads past
-  the ends of the arrays (commit `f3ec7aa`).
+  the ends of the arrays (commit `f3ec7aa`), and for the mends of capture,
+  the lanes' assertion and the fabric's view of the core reset (`8799403`,
+  `fb2e397`).
 - The self-checking testbench, its coverage and its mutants, all judged in
   `make ci`. Mutant 15 is proved equal to the RTL in the clock unit, and the
   bench refuses a reset shorter than the interface allows, the only input
@@ -72,10 +72,24 @@ Closed:
 - The planned clock tree: trunk, root, tree and leaf cells, cluster size and
   span in `flow/settings/cts.tcl`, each SRAM port on a copy of its read
   registers' leaf, and the store SRAMs' clocks one level ahead of their read
-  registers. The flow of the release leaves 0.560 ns to the 3.0 ns insertion
-  limit on the padded netlist and 0.304 ns on p21's (trial t11), each with
-  skew under 0.5 ns at both corners (`runs/19_planned_clock_tree.rst`,
-  `runs/24_closure.rst`).
+  registers. Above the leaves the trees take sg13g2_buf_16 and
+  sg13g2_inv_16 alone. The release's trees of `clk` reach the flops at most
+  2.448 ns after the pin, 0.552 ns inside the 3.0 ns limit, with 0.310 ns of
+  skew (`runs/19_planned_clock_tree.rst`, `runs/25_release.rst`).
+- The faults found in release 1.0, each with a bench test or check that
+  fails before its mend: a first beat held as both capture buffers fill now
+  completes whatever ENABLE and BIST say later, the lanes' assertion count is
+  cleared by a core reset (`8799403`), the fabric sees the core reset only
+  through a synchronizer on `hclk` (`fb2e397`, with a rule in the crossing
+  check), and the routed repair's reset tree bound is in force, with a check
+  that stops the stage otherwise (`bb2d5e6`). The interface guide states the
+  rules that the bench checks for them (`doc/design_review.rst`, D1 to D4).
+- The capture recovery miss of release 1.0 (`rst_n` to the gain unit's
+  registers, -0.022 ns) is closed and no longer in `signoff/pending`: with
+  the reset tree bound in force the release meets it by +0.892 ns at
+  sign-off. The reset tree sizing of trial t15, which the release no longer
+  needs, is kept as a patch in `runs/24_closure.rst` that applies at commit
+  `ae5331e`, outside the build and CI.
 - The flow at full size through detailed routing and its routed repair, GDS,
   and the hand-off from a routed build folder alone, with resolved mode
   constraints, timing views of one corner each, the abstract and its checks
@@ -83,18 +97,15 @@ Closed:
 
 Open:
 
-- The recovery miss in capture mode above (`signoff/pending`). Release 1.0
-  is therefore not signed off, and `signoff run --release` on its build
-  ended in SIGNOFF FAIL on the same item, with 30 checks passing.
-- Mutants 6 and 104 survive, judged by reasoning only: mutant 6 (a
+- Global route ends with 2 gcell edges over capacity, one track each, which
+  the detailed router routes without a violation. They are listed as
+  `flow_overflow` in `signoff/pending`, and the flow gate fails on more.
+- Mutants 6 and 103 survive, judged by reasoning only: mutant 6 (a
   capture-full term of the BIST drain wait) needs a state that the bench
-  never reaches, and mutant 104 (the gain unit's accept condition for
-  `pshift`) changes no output while `pshift` is read. Whole-design proofs of
+  never reaches, and mutant 103 (the gain unit's accept condition for
+  `pshift`, 104 in `runs/23_surviving_mutants.rst`, renumbered as the RTL
+  changed) changes no output while `pshift` is read. Whole-design proofs of
   both found no answer in 600 s.
-- `make check-handoff` fails in rel1 on the same capture reset path, and
-  `make signoff` therefore ends with exit 2 (`runs/22_release.rst`).
-- The figures of `doc/integration.rst` are still those of run p21. The
-  release's own figures are in `runs/22_release.rst`.
 
 Known weaknesses of the verification:
 
@@ -102,16 +113,30 @@ Known weaknesses of the verification:
   The bench check that refuses a short reset checks the stimulus, not the
   mutant. Mutant 15 survives in sign-off too, whose own analysis does not
   take the project's proof.
-- The flow times `rst_n` by its functional bound only, so the capture-mode
-  reset path is judged by sign-off alone, which is how the open miss was
-  found.
-- The routed repair's slew mend does not converge: in rel1 it went from 329
-  nets to 6 in six rounds and left 19 pins over its own 1.0 ns limit, none of
+- The routed repair holds the reset tree from `rst_n` to 7.2 ns for the
+  tester's capture timing. The stages before it time `rst_n` by its
+  functional bound of 8.0 ns only.
+- The core's refusal of a request left high by a short core reset
+  (`request_armed` in `rtl/peq_ahb.sv`) has no test that fails without it:
+  in RTL simulation every flop sees one value at an edge, so the window
+  cannot open. The case is argued in the commit that added it.
+- The lanes' read-before-write check after a core reset is a simulation
+  assertion, so only RTL runs of the bench can catch its fault.
+- The unit testbench of capture (`tb/unit/tb_capture.sv`) does not check
+  whether a held first beat starts or waits. The top-level bench does.
+- The project's crossing check does not judge `rst_n` reaching the fabric's
+  flops through the test-mode bypass.
+- The layout depends on the netlist more than its margins show: with the
+  tree builder free to use x8 cells, the netlist of the capture and reset
+  mends, 49 cells smaller than release 1.0's, missed the clock skew, hold
+  buffer and shift IR drop limits (run rel2, `runs/25_release.rst`).
+- The routed repair's slew mend does not converge: in rel5 it went from 216
+  nets to 3 in six rounds and left 9 pins over its own 1.0 ns limit, none of
   them over a Liberty or SDC limit at sign-off. A buffer at a slow load moves
   the slow end of a long wire rather than cutting it.
 - Sign-off's extraction left one net of trial t9 with two parts that no
   resistor joins, where the layout tool's extraction of the same database
-  joins them. It did not recur in t10, t11 or rel1.
+  joins them. It did not recur in t10, t11, rel1 or rel5.
 - The scan test of the bench sees the group shift clocks only where no chain
   reaches `scan_out`, as in the RTL and the synthesized netlist, whose
   registers keep their function in shift. At the end of a shift it reads ID
@@ -140,14 +165,14 @@ Known weaknesses of the verification:
   testbench of the lane and gain unit (`tb/unit/peq_rls_tb.sv`) counts 116
   cycles from one filter start to the next, but that configuration is over
   the cell ceiling. No run record keeps that simulation.
-- The timing views are written by the layout tool's timer. In rel1 they
-  differ from OpenSTA on the routed block by up to 0.026 ns at the slow corner
-  and 0.016 ns at the fast one, and `make check-views` allows 0.030 ns.
+- The timing views are written by the layout tool's timer. In rel5 they
+  differ from OpenSTA on the routed block by up to 0.021 ns at the slow corner
+  and 0.009 ns at the fast one, and `make check-views` allows 0.030 ns.
 - The stand-alone timing of the hand-off constraints reads worse than
-  sign-off in rel1: +0.0075 ns of functional setup against +0.113 ns, and
-  -0.091 ns on the capture reset path against -0.022 ns, so `make
-  check-handoff` fails on capture at the slow corner. In p21 it read 0.008 to
-  0.106 ns better. The cause was not traced.
+  sign-off: in rel5 +0.234 ns of functional setup against +0.302 ns, and
+  +0.840 ns on the capture reset path against +0.892 ns. In p21 it read
+  0.008 to 0.106 ns better. The cause was not traced.
+- The shift IR drop keeps little margin: 1.590% on VDD against 1.6% in rel5.
 - The GDS carries filler cells but no metal or Activ fill, and sign-off's DRC
   did not check density or run the kit's extra rules, which it leaves out for
   a block of over 10,000 cells. Fill and the density check are left to the
@@ -159,9 +184,10 @@ Known weaknesses of the verification:
 The RTL was frozen at commit `54413ff`, and the outline was fixed from its
 synthesis: 146,880 cells of 2.090 mm2 and 16 SRAMs of 2.080 mm2, which give a
 die of 3,231.90 x 2,154.60 um at 61.9% starting utilization (`doc/plan.rst`,
-Die size). Since then one change, in commit `f3ec7aa`, reads two arrays of the
-gain unit through padded views, with the report that asked for it named in
-the commit. It gives 147,161 cells.
+Die size). Since then commit `f3ec7aa` reads two arrays of the gain unit
+through padded views, with the report that asked for it named in the commit
+(147,161 cells), and commits `8799403` and `fb2e397` mend capture, the lanes'
+assertion and the fabric's view of the core reset (147,112 cells, run rel5).
 
 ## Use
 
