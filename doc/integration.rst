@@ -6,7 +6,7 @@ tell you what the hand-off contains and what the top level must provide around
 the block: placement, supply, clocks, port timing, test and fill. The
 behaviour at the ports is given in ``doc/interface.rst`` and the design itself
 in ``doc/plan.rst``. Every figure that depends on the layout is collected in
-the last section, *Figures of run p21*, with the report that gave it, so that
+the last section, *Figures of run rel5*, with the report that gave it, so that
 the notes can follow a new layout by updating that section alone.
 
 Hand-off views
@@ -125,7 +125,7 @@ VSS   332.16, 972.16, 1,612.16, 2,252.16, 2,892.16     north and south
 The block's static IR drop is measured from these taps, with each tap held at
 the supply. The drop of the chip's grid up to the taps comes on top, so the
 top level must budget it against the 2% limit. The block's own drop at each
-workload is given in *Figures of run p21*. Shift is the heavier workload.
+workload is given in *Figures of run rel5*. Shift gives the larger drop.
 
 Clocks and resets
 -----------------
@@ -134,7 +134,7 @@ Clocks and resets
 the block, and ``clk`` is split into three group trees that are balanced to
 each other. The demodulators and the result receiver must balance their own
 clocks to the block's insertion delay, which is the mean arrival at the
-block's registers (*Figures of run p21*). The port budgets of the constraints
+block's registers (*Figures of run rel5*). The port budgets of the constraints
 count from that arrival, so the budgets below are what the block leaves to the
 logic outside it within one period.
 
@@ -176,8 +176,10 @@ Note the following where the files differ from the project's constraints:
 * A port budget counts from the clock arrival at the register that
   ``-reference_pin`` names. It is the register nearest the mean arrival of
   the clock's registers at both corners, so one file serves both corners.
-  Sign-off, which times one corner at a time, picks it for each corner. On
-  p21 the choice moves the worst slack of a mode by 0.008 ns at most.
+  Sign-off, which times one corner at a time, picks it for each corner. In
+  rel5 the register of the hand-off is clocked at most 0.012 ns away from
+  sign-off's in any mode and corner (sign-off's timing reports), so the choice
+  moves the slack of a port path by no more than that.
 * ``set_driving_cell`` names the cell without its library, because the
   library's name is the corner's and would stop the other corner.
 * The file starts with ``set_units -time ns -capacitance pF``, so a session
@@ -202,10 +204,13 @@ any message while the SDC is read, on a constraint that the timer does not
 hold as the file writes it (it writes the constraints back and compares them
 one by one), and on a negative setup or hold slack. It was seen to fail on a
 functional SDC without ``hclk`` and on one with the period of ``clk`` cut to
-6 ns. The slacks it reads are given in *Figures of run p21*, beside
-sign-off's. They are 0.008 to 0.106 ns better than sign-off's. Sign-off times
-with its own extraction and the hand-off with the flow's, and the choice of
-reference registers accounts for at most 0.008 ns of the difference.
+6 ns. The slacks it reads are given in *Figures of run rel5*, beside
+sign-off's. In rel5 its setup slacks are 0.016 to 0.068 ns smaller than
+sign-off's, except in the functional and BIST modes at the fast corner, where
+they are 0.012 ns larger, and its hold slacks are 0.005 to 0.008 ns larger.
+Sign-off times with its own extraction and the hand-off with the flow's, and
+the choice of reference registers accounts for at most 0.012 ns of the
+difference.
 
 Timing views
 ------------
@@ -228,28 +233,29 @@ these are not compared. The check fails on a difference over 0.030 ns. It was
 seen to fail with the fast view given as the slow one.
 
 The views are written by the router's timer, whose clock tree delays come out
-shorter than OpenSTA's. The views therefore state input hold up to 0.027 ns
-smaller, and latest clock to output up to 0.021 ns shorter, than OpenSTA reads
-on the routed block at the slow corner (p21). Keep that much margin for hold
-at ``peq``'s inputs and for setup at its outputs, or time the top flat with
-``final.v`` and the SPEF. The table gives a few ports of p21.
+shorter than OpenSTA's. The views therefore state input hold up to 0.021 ns
+smaller (``rs_ready``), and latest clock to output up to 0.020 ns shorter
+(``rs_data[19]``), than OpenSTA reads on the routed block at the slow corner
+(``make check-views`` of rel5). Keep that much margin for hold at ``peq``'s
+inputs and for setup at its outputs, or time the top flat with ``final.v`` and
+the SPEF. The table gives a few ports of rel5.
 
 =======  ================  ===============  ==========  ============
 Corner   Port              Figure           View (ns)   Routed (ns)
 =======  ================  ===============  ==========  ============
-slow     ``dm_data[0]``    setup            -0.934      -0.933
-slow     ``dm_data[0]``    hold             1.407       1.421
-slow     ``rs_ready``      hold             1.059       1.083
-slow     ``ahb_addr[0]``   setup            1.369       1.366
-slow     ``hresetn``       hold             0.225       0.247
-slow     ``dm_ready``      clock to output  3.464       3.477
-slow     ``rs_data[0]``    clock to output  3.518       3.532
-slow     ``ahb_rdata[0]``  clock to output  1.802       1.822
-fast     ``dm_data[0]``    setup            -0.404      -0.403
-fast     ``dm_data[0]``    hold             0.601       0.603
-fast     ``rs_ready``      hold             0.504       0.513
-fast     ``dm_ready``      clock to output  1.398       1.399
-fast     ``ahb_rdata[0]``  clock to output  0.718       0.724
+slow     ``dm_data[0]``    setup            -0.5767     -0.5752
+slow     ``dm_data[0]``    hold             1.0940      1.0979
+slow     ``rs_ready``      hold             1.2594      1.2805
+slow     ``ahb_addr[0]``   setup            2.8131      2.8108
+slow     ``hresetn``       hold             0.2737      0.2896
+slow     ``dm_ready``      clock to output  3.3585      3.3601
+slow     ``rs_data[0]``    clock to output  3.5073      3.5269
+slow     ``ahb_rdata[0]``  clock to output  1.5895      1.6033
+fast     ``dm_data[0]``    setup            -0.3517     -0.3499
+fast     ``dm_data[0]``    hold             0.5962      0.5976
+fast     ``rs_ready``      hold             0.6613      0.6671
+fast     ``dm_ready``      clock to output  1.5060      1.5064
+fast     ``ahb_rdata[0]``  clock to output  0.6832      0.6892
 =======  ================  ===============  ==========  ============
 
 Clock to output is the latest arrival. Setup and hold are counted from the
@@ -270,7 +276,7 @@ ahead of its registers, so no macro output is an X source in capture.
 ``scan_out`` is low while ``test_mode`` is low.
 
 The 24 chains run from ``scan_in[i]`` to ``scan_out[i]``. A load takes as
-many shift cycles as the longest chain has flops (*Figures of run p21*). A
+many shift cycles as the longest chain has flops (*Figures of run rel5*). A
 shorter chain takes the surplus bits first, and they fall out at
 ``scan_out``. Drive the pins as the
 shift and capture constraints state:
@@ -304,7 +310,7 @@ The chains form three shift groups of eight (chains 0 to 7, 8 to 15 and 16 to
 two steps later, which spreads the shift current of the three groups apart in
 time. The edges of successive groups must stay at least 5 ns apart at the
 flops at both corners, and ``make checks`` holds them to it. The measured
-spacing and arrivals are in *Figures of run p21*.
+spacing and arrivals are in *Figures of run rel5*.
 
 You need not follow the stagger. Group 2's edge reaches its flops well before
 ``scan_in`` changes at 40 ns, and every chain's last flop has changed well
@@ -319,10 +325,11 @@ starts with the registers on the fabric clock's tree (the fabric side of the
 AHB unit and the fabric reset synchronizer), which belong to group 2 because
 the fabric root carries group 2's test clock, and it goes on through group
 2's core tree. Both trees carry the same test clock in shift, but the fabric
-tree is the shorter by about 1.3 ns (see the clock arrivals in *Figures of
-run p21*). The last flop of the fabric stretch would change its output before
-the first flop of the core stretch is clocked, and that flop would take the
-new bit in the same edge. The lockup latch ``scan_lockup_16``
+stretch is clocked about 0.9 ns ahead of the rest of group 2 at the slow
+corner (see the shift group arrivals in *Figures of run rel5*). The last flop
+of the fabric stretch would change its output before the first flop of the
+core stretch is clocked, and that flop would take the new bit in the same
+edge. The lockup latch ``scan_lockup_16``
 (``sg13g2_dllrq_1``, transparent while its clock is low, clocked from the
 fabric tree) therefore holds the last fabric bit for half a period. Its place
 in the chain is given in ``scan_chains.txt``. The latch adds no shift cycle,
@@ -375,26 +382,28 @@ Key           Value
 ============  ==================================================================
 
 The names are those of ``final.v`` without the escape of Verilog, so
-``u_gain.mac_qq[19]$_DFF_P_`` stands for ``\u_gain.mac_qq[19]$_DFF_P_``.
+``u_gain.h_ring[23][28]$_DFFE_PP0P_`` stands for
+``\u_gain.h_ring[23][28]$_DFFE_PP0P_``.
 ``scan_chains.txt`` lists each chain's first and last flop and the flop that
 its lockup latch follows, and ``make -f tools/sim.mk check-shift`` shifts
 through every chain of the routed netlist.
 
-As an example, chain 0 of p21 is in group 0 and holds 750 flops, and the load
+As an example, chain 0 of rel5 is in group 0 and holds 750 flops, and the load
 is 751 shift edges long, so the chain takes one surplus bit. Its first flop
-``u_gain.u_rsqrt.product2[6]$_DFF_P_`` takes ``scan_in[0]``, and its last flop
-``u_gain.mac_qq[19]$_DFF_P_`` drives ``scan_out[0]`` through the ``test_mode``
-gate. Flops are counted from ``scan_in``, so flop 750 is the last one. A bit
-applied 40 ns after an edge is taken at the next edge.
+``u_gain.mac_qi[23]$_DFF_P_`` takes ``scan_in[0]``, and its last flop
+``u_gain.h_ring[23][28]$_DFFE_PP0P_`` drives ``scan_out[0]`` through the
+``test_mode`` gate (``scan_chains.txt`` of rel5). Flops are counted from
+``scan_in``, so flop 750 is the last one. A bit applied 40 ns after an edge is
+taken at the next edge.
 
 ================  ===============================================  ======================================
 Period after      Applied at ``scan_in[0]``                        Strobed at ``scan_out[0]``
 ================  ===============================================  ======================================
-Capture edge      Surplus bit                                      Flop 750, ``u_gain.mac_qq[19]``
-Shift edge 1      Bit for flop 750, ``u_gain.mac_qq[19]``          Flop 749
+Capture edge      Surplus bit                                      Flop 750, ``u_gain.h_ring[23][28]``
+Shift edge 1      Bit for flop 750, ``u_gain.h_ring[23][28]``      Flop 749
 Shift edge k      Bit for flop 751 - k                             Flop 750 - k
-Shift edge 749    Bit for flop 2                                   Flop 1, ``u_gain.u_rsqrt.product2[6]``
-Shift edge 750    Bit for flop 1, ``u_gain.u_rsqrt.product2[6]``   Surplus bit
+Shift edge 749    Bit for flop 2                                   Flop 1, ``u_gain.mac_qi[23]``
+Shift edge 750    Bit for flop 1, ``u_gain.mac_qi[23]``            Surplus bit
 ================  ===============================================  ======================================
 
 Shift edge 751 completes the load, and the next rising edge, with ``scan_en``
@@ -403,20 +412,24 @@ low, is the capture.
 What is not closed
 ------------------
 
-Sign-off of p21 ends open on two locked throughput goals that are stated for
-12 lanes, while the block has 6. At six lanes a symbol trains in 212 cycles and
-a 128-symbol burst in 27,187 cycles (bench run ``test=workload``), which is
-217.5 us at 125 MHz. Plan the demodulators' ranging schedule for that rate.
-The timing views are optimistic against OpenSTA by the margins given under
-*Timing views*. The README lists the known weaknesses of the verification.
+Sign-off of rel5 ends in SIGNOFF PASS, and every project check of the run
+passed, the hand-off checks and the netlist simulations among them. What stays
+open for the chip is the engine's rate at six lanes. A 128-symbol burst trains
+in 27,187 cycles, which is 217.5 us at 125 MHz. This and the cycles a symbol
+are bench figures, given in the README's targets table, and they meet the
+locked goals as restated for six lanes, which sign-off holds them to. Plan the
+demodulators' ranging schedule for that rate. The timing views are optimistic
+against OpenSTA by up to 0.021 ns of input hold and 0.020 ns of clock to
+output (*Timing views*). At 1.25 times the shift power the block's own IR drop
+leaves only 0.012 points of the 2% limit for the chip's grid (*Figures of run
+rel5*). The README lists the known weaknesses of the verification.
 
-Figures of run p21
-------------------
+Figures of run rel5
+-------------------
 
-These figures come from run p21, the flow at commit ``fbe3c28``, and from
-its sign-off (``runs/16_routed_clock_balance.rst``). The hand-off checks ran
-on the same layout at the commit that added them
-(``runs/21_handoff_checks.rst``).
+These figures come from run rel5, one ``make signoff`` at commit ``7a7450f``,
+and from its sign-off (``runs/25_release.rst``). The project's checks and the
+hand-off checks ran in the same run, on the same layout, after sign-off.
 
 Clock arrival at the block's registers, in functional mode:
 
@@ -424,75 +437,81 @@ Clock arrival at the block's registers, in functional mode:
 Clock      Mean, slow      Mean, fast      Largest,      Skew, slow    Source
                                            slow
 =========  ==============  ==============  ============  ============  ===============================
-clk        2.399 ns        1.055 ns        2.646 ns      0.286 ns      mean: sign-off; others:
+clk        2.139 ns        1.014 ns        2.448 ns      0.310 ns      mean: sign-off; others:
                                                                        ``make checks``
-hclk       1.053 ns        0.440 ns        1.117 ns      0.030 ns      as above
+hclk       1.007 ns        0.432 ns        1.107 ns      0.035 ns      as above
 =========  ==============  ==============  ============  ============  ===============================
 
 Scan chains and shift groups (``make check``, ``scan_chains.txt``):
 
 ==========================================  ==========================================
-Figure                                      p21
+Figure                                      rel5
 ==========================================  ==========================================
-Chain lengths                               750 and 751 flops (chains 3, 7, 11, 15
-                                            and 23 hold 751)
+Chain lengths                               750 and 751 flops (chains 1, 3, 5, 7, 9,
+                                            11, 13, 15, 18, 21 and 23 hold 751)
 Load length                                 751 shift cycles
-Flops a group                               6,002, 6,002 and 6,001
-Lockup latch                                ``scan_lockup_16``, after flop 117 of
-                                            chain 16 (``u_ahb.cross_register[1]``),
+Flops a group                               6,004, 6,004 and 6,003
+Lockup latch                                ``scan_lockup_16``, after flop 119 of
+                                            chain 16 (``u_ahb.pend_offset[12]``),
                                             which ends the fabric stretch
 ==========================================  ==========================================
 
 Shift group arrivals and stagger. The mean arrivals are those of the shift
-mode at sign-off, counted from the ``scan_clk`` pin. The spacing is the gap
-between the latest edge of one group and the earliest of the next at the
-flops, with the pessimism of their shared clock path removed, from
-``make checks`` (``build/peq/checks/clocks.log``).
+mode at sign-off, counted from the ``scan_clk`` pin. The fabric stretch is the
+119 flops and the lockup latch of group 2 that sit on the fabric clock's tree.
+The spacing is the gap between the latest edge of one group and the earliest
+of the next at the flops, with the pessimism of their shared clock path
+removed, from ``make checks`` (``build/peq/checks/clocks.log``).
 
-=====================  ==============  ==============
-Figure                 Slow            Fast
-=====================  ==============  ==============
-Group 0 mean arrival   2.49 ns         1.09 ns
-Group 1 mean arrival   17.48 ns        7.45 ns
-Group 2 mean arrival   32.34 ns        13.77 ns
-Group 0 to group 1     13.778 ns       5.821 ns
-Group 1 to group 2     12.687 ns       5.400 ns
-Group 2 to next 0      18.072 ns       36.449 ns
-=====================  ==============  ==============
+=====================================  ==============  ==============
+Figure                                 Slow            Fast
+=====================================  ==============  ==============
+Group 0 mean arrival                   2.28 ns         1.07 ns
+Group 1 mean arrival                   17.76 ns        7.53 ns
+Group 2 mean arrival                   32.54 ns        13.83 ns
+Group 2 fabric stretch mean arrival    31.68 ns        13.42 ns
+Group 0 to group 1                     14.160 ns       5.802 ns
+Group 1 to group 2                     12.820 ns       5.375 ns
+Group 2 to next 0                      17.578 ns       36.281 ns
+=====================================  ==============  ==============
 
 Static IR drop from the taps:
 
 ==========================================  ==============  ==============  =========================
 Workload                                    VDD             VSS             Source
 ==========================================  ==============  ==============  =========================
-Functional, all lanes training at full      1.15%           1.10%           sign-off of p21
-rate (193.2 mW)
-Shift, 20 MHz, half the flops toggling      1.360%          1.333%          ``make checks``, p21
-Shift at 1.25 times its power               1.701%          1.666%          ``make checks``, p21
+Functional, all lanes training at full      1.17%           1.09%           sign-off of rel5
+rate (197.2 mW)
+Shift, 20 MHz, half the flops toggling      1.590%          1.577%          ``make checks``, rel5
+Shift at 1.25 times its power               1.988%          1.971%          ``make checks``, rel5
 ==========================================  ==============  ==============  =========================
 
-At 1.25 times the shift power the block leaves 0.30% of the 2% limit for the
-chip's grid up to the taps.
+At 1.25 times the shift power the block leaves only 0.012 points of the 2%
+limit for the chip's grid up to the taps.
 
 Worst slack of each mode. The stand-alone figures are those of
-``make check-handoff`` on the hand-off of p21. Sign-off's are those of its
+``make check-handoff`` on the hand-off of rel5. Sign-off's are those of its
 timing reports for each mode and corner, whose least values are
-``setup_slack_ns`` and ``hold_slack_ns`` of ``runs/signoff.csv``.
+``setup_slack_ns`` and ``hold_slack_ns`` of ``runs/signoff.csv`` as rel5
+wrote it.
 
 =========  ======  ==============  ==============  ==============  ==============
 Mode       Corner  Setup, alone    Setup,          Hold, alone     Hold,
                                    sign-off                        sign-off
 =========  ======  ==============  ==============  ==============  ==============
-func       slow    +0.132 ns       +0.112 ns       +0.258 ns       +0.243 ns
-func       fast    +1.838 ns       +1.828 ns       +0.085 ns       +0.069 ns
-shift      slow    +1.900 ns       +1.817 ns       +0.258 ns       +0.243 ns
-shift      fast    +5.846 ns       +5.745 ns       +0.096 ns       +0.088 ns
-capture    slow    +1.215 ns       +1.132 ns       +0.258 ns       +0.243 ns
-capture    fast    +5.602 ns       +5.496 ns       +0.096 ns       +0.088 ns
-bist       slow    +0.132 ns       +0.112 ns       +0.258 ns       +0.243 ns
-bist       fast    +1.838 ns       +1.828 ns       +0.085 ns       +0.069 ns
+func       slow    +0.234 ns       +0.302 ns       +0.297 ns       +0.292 ns
+func       fast    +1.745 ns       +1.733 ns       +0.075 ns       +0.068 ns
+shift      slow    +1.615 ns       +1.649 ns       +0.297 ns       +0.292 ns
+shift      fast    +5.644 ns       +5.660 ns       +0.075 ns       +0.068 ns
+capture    slow    +0.840 ns       +0.892 ns       +0.297 ns       +0.292 ns
+capture    fast    +5.370 ns       +5.388 ns       +0.075 ns       +0.068 ns
+bist       slow    +0.234 ns       +0.302 ns       +0.297 ns       +0.292 ns
+bist       fast    +1.745 ns       +1.733 ns       +0.075 ns       +0.068 ns
 =========  ======  ==============  ==============  ==============  ==============
 
-The worst paths are the same in both: the read of a capture buffer
-(``b_read_data[3]``) for functional setup at the slow corner, and the input
-``dm_sid[5]`` for functional hold at the fast corner.
+The worst functional setup path at the slow corner is not the same in both.
+Sign-off's is the read of a capture buffer
+(``u_capture.gen_buffer[1].u_sram.b_read_data[2]``), and the stand-alone one
+ends at ``u_gain.mac_ii[31]``, which sign-off times at +0.327 ns. The worst
+functional hold path at the fast corner is the same in both, the write data
+of lane 1's SRAM at ``B_DIN[10]``.
