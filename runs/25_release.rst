@@ -170,3 +170,13 @@ The hand-off in ``build/peq/handoff`` holds ``final.gds``, ``peq.lef``,
 ``scan_chains.json``, ``scan_chains.txt``, ``integration.rst`` and
 ``interface.rst``. The layout picture ``final.png`` and the report excerpt
 ``peq_layout.txt`` are of this run.
+
+``signoff run signoff/peq.toml --release`` ran on rel5's build from 04:52 to
+05:50, with the clone's ``runs/signoff.csv`` as rel5 wrote it, beside rel5's
+own checks. It passed, with every figure of the record within its bounds. The
+kit's extra DRC rules were not run, which sign-off leaves out for a release of
+over 10,000 cells::
+
+   PASS  faults       13 of 13 items passed, 300 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS peq: 31 passed; not applicable: frozen, rebuilt, levels

@@ -18,7 +18,9 @@ crossings, equivalence, the bench, coverage and the mutants. The project's
 own checks of the routed design pass too: the floorplan and scan check,
 hold-buffer area, crossings, clock trees and stagger, shift IR drop, the
 abstract, the hand-off's stand-alone timing and views, the mutant proofs and
-the three netlist simulations. `make signoff` exited 0 after 91 minutes. The hand-off that
+the three netlist simulations. `make signoff` exited 0 after 91 minutes, and
+`signoff run --release` on the same build then ended in SIGNOFF PASS with 31
+checks, the record among them. The hand-off that
 the run wrote is in the build folder's `handoff/` (GDS, abstract, timing
 views, netlist, SPEF, resolved mode constraints and chain tables). One miss of
 the project's own flow gate stays listed in `signoff/pending`: global route
