@@ -185,12 +185,13 @@ module peq_capture (
     // The registered ready trails the stream by one beat, so one beat can still arrive
     // after a last beat when no burst may start. It waits in the skid entry, and ready
     // stays low while the entry is taken and whenever the next burst could not start.
-    // A first beat that waits only for a buffer was taken while bursts were allowed. It
-    // starts once the buffer is free, whatever ENABLE and the hold say by then, and counts
-    // as busy so that STATUS and the BIST drain see it. One taken in the grace after
-    // ENABLE 0 or a BIST request waits until both allow a burst.
+    // A waiting first beat becomes allowed in any cycle in which bursts are accepted: the
+    // one it was taken in, or a later one while it waits for a buffer. Its burst has then
+    // started, so it starts once the buffer is free, whatever ENABLE and the hold say by
+    // then, and counts as busy so that STATUS and the BIST drain see it. One taken in the
+    // grace after ENABLE 0 or a BIST request waits until both allow a burst.
     assign skid_valid_next = stall;
-    assign skid_allowed_next = skid_valid ? skid_allowed : enable_q & ~hold_q;
+    assign skid_allowed_next = (skid_valid & skid_allowed) | (enable_q & ~hold_q);
     assign start_ok_next = ~full_next[fill_next] & cfg_enable & ~bist_hold;
 
     // Update the burst state; a closing burst sets its full bit a cycle after its last write,
