@@ -115,7 +115,8 @@ check: $(BUILD)/check_floorplan.txt
 # Continuous integration: sign-off of the bench and its mutants, the flow through
 # detailed routing with its misses held to signoff/pending, equivalence of the routed
 # netlist with the RTL, early sign-off of the placed design, the floorplan check, the
-# layout checks of the routed design and the netlist simulations
+# layout checks of the routed design, the netlist simulations and the testbench at
+# twelve lanes
 FLOW_GATE = python3 scripts/flow_gate.py --pending signoff/pending --slack $(BUILD)/eco_report.txt \
   --congestion $(BUILD)/global_route_congestion.rpt --router $(BUILD)/eco_drc_count.txt
 ci:
@@ -127,7 +128,7 @@ ci:
 	signoff run signoff/peq.toml --early $(BUILD)/placed.def
 	$(MAKE) check
 	$(MAKE) checks
-	$(MAKE) -f tools/sim.mk check-reset-x check-bist-netlist check-shift \
+	$(MAKE) -f tools/sim.mk check-reset-x check-bist-netlist check-shift check-lanes \
 	  NETSIM_NETLIST=$(BUILD)/final.v NETSIM_FINAL=$(BUILD)/final.v
 
 # Hand-off views, their checks and the chain table. They run as a make of their own,
@@ -150,7 +151,7 @@ signoff:
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) check-handoff check-views || status=1; \
 	$(MAKE) check-mutants || status=1; \
-	$(MAKE) -k -f tools/sim.mk check-reset-x check-bist-netlist check-shift \
+	$(MAKE) -k -f tools/sim.mk check-reset-x check-bist-netlist check-shift check-lanes \
 	  NETSIM_NETLIST=$(BUILD)/final.v NETSIM_FINAL=$(BUILD)/final.v || status=1; \
 	exit $$status
 

@@ -17,12 +17,14 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 BENCHES = ROOT / "tests" / "netlist"
+PLANS = ROOT / "tests" / "cases"
 CHAINS = 24
 
 CHECKS = {
     "reset-x": ("reset_x_tb", "RESET-X"),
     "bist": ("bist_tb", "BIST"),
     "shift": ("shift_tb", "SHIFT"),
+    "bench": ("peq_tb", "BENCH"),
 }
 
 SRAM_CORES = {
@@ -90,12 +92,32 @@ def rtl_sources():
     return [str(path) for path in files]
 
 
+LANES_DEFAULT = re.compile(r"(parameter\s+int\s+LANES\s*=\s*)(\d+)")
+
+
 def rtl_lanes():
-    text = (ROOT / "rtl" / "peq.sv").read_text()
-    found = re.search(r"parameter\s+int\s+LANES\s*=\s*(\d+)", text)
+    found = LANES_DEFAULT.search((ROOT / "rtl" / "peq.sv").read_text())
     if not found:
         raise CheckError("no LANES default in rtl/peq.sv")
-    return int(found.group(1))
+    return int(found.group(2))
+
+
+def rtl_at_lanes(lanes, work):
+    """Copy the RTL beside the run with another LANES default, since the testbench
+    takes the design's own parameters."""
+    folder = work / "rtl"
+    folder.mkdir()
+    sources = []
+    for path in rtl_sources():
+        text = Path(path).read_text()
+        if Path(path).name == "peq.sv":
+            text, count = LANES_DEFAULT.subn(rf"\g<1>{lanes}", text, count=1)
+            if count != 1:
+                raise CheckError("no LANES default in rtl/peq.sv")
+        copy = folder / Path(path).name
+        copy.write_text(text)
+        sources.append(str(copy))
+    return sources
 
 
 def pin(reference, port):
@@ -287,8 +309,9 @@ def simulate(label, check, top, sources, work, plusargs, timeout):
     template = os.environ.get("SIMULATOR")
     if not template:
         raise CheckError("SIMULATOR is not set")
+    bench = ROOT / "tb" / f"{top}.sv" if check == "bench" else BENCHES / f"{top}.sv"
     file_list = work / "files.f"
-    file_list.write_text("\n".join([f"+incdir+{BENCHES}", f"+incdir+{work}", str(BENCHES / f"{top}.sv")]
+    file_list.write_text("\n".join([f"+incdir+{BENCHES}", f"+incdir+{work}", str(bench)]
                                    + sources) + "\n")
     command = shlex.split(template.format(files=file_list, top=top)) + plusargs
     (work / "command.txt").write_text(shlex.join(command) + "\n")
@@ -305,8 +328,9 @@ def simulate(label, check, top, sources, work, plusargs, timeout):
             for line in process.stdout:
                 log.write(line)
                 print("  " + line.rstrip(), flush=True)
-                if re.match(rf"^{tag} (PASS|FAIL)\b", line):
-                    verdict.append(line.split()[1])
+                found = re.match(rf"^{tag} (PASS|FAIL)\b", line)
+                if found:
+                    verdict.append(found.group(1))
 
     def stop(signum, frame):
         raise CheckError(f"stopped by signal {signum}")
@@ -339,16 +363,23 @@ def main():
     source.add_argument("--netlist", type=Path, help="gate-level netlist of peq")
     source.add_argument("--rtl", action="store_true", help="the RTL in rtl/")
     parser.add_argument("--chains", type=Path, help="chain description, for the shift check")
+    parser.add_argument("--lanes", type=int, help="LANES of the RTL, in place of its default")
     parser.add_argument("--work", type=Path, required=True, help="folder of this run")
     parser.add_argument("--timeout", type=float, default=900.0, help="seconds the simulation may take")
     args, plusargs = parser.parse_known_args()
 
     top = CHECKS[args.check][0]
     subject = "the RTL" if args.rtl else str(args.netlist)
-    label = f"{args.check} on {subject}"
+    if args.lanes is not None:
+        subject += f" at {args.lanes} lanes"
+    label = " ".join([f"{args.check} on {subject}"] + [arg for arg in plusargs if arg.startswith("+test=")])
     try:
         if any(not arg.startswith("+") for arg in plusargs):
             raise CheckError(f"unknown arguments {' '.join(plusargs)}")
+        if args.lanes is not None and not args.rtl:
+            raise CheckError("--lanes applies to the RTL only")
+        if args.check == "bench" and not args.rtl:
+            raise CheckError("the testbench runs on the RTL only")
         # clear the folder of an earlier run, and no other
         work = args.work.resolve()
         if work.exists() and any(work.iterdir()):
@@ -362,9 +393,9 @@ def main():
         if args.rtl:
             if args.check == "shift":
                 raise CheckError("the RTL has no scan chains")
-            lanes = rtl_lanes()
+            lanes = rtl_lanes() if args.lanes is None else args.lanes
             macros = rtl_macros(lanes)
-            sources = rtl_sources()
+            sources = rtl_sources() if args.lanes is None else rtl_at_lanes(lanes, work)
             say(label, f"{len(sources)} RTL files, {lanes} lanes, {len(macros)} macros")
             sources += kit_models({cell for cell, _ in macros.values()})
         else:
@@ -374,6 +405,13 @@ def main():
             say(label, f"{len(instances)} instances, {len(macros)} macros, sha256 {digest[:16]}")
 
         # write what the testbench includes
+        if args.check == "bench":
+            plans = sorted(PLANS.glob("plan_*.hex"))
+            if not plans:
+                raise CheckError(f"no plans in {PLANS}")
+            (work / "tests" / "cases").mkdir(parents=True)
+            for plan in plans:
+                shutil.copyfile(plan, work / "tests" / "cases" / plan.name)
         if args.check == "bist":
             for name in write_faults(work, macros):
                 say(label, f"fault: {name}")

@@ -48,6 +48,8 @@ module peq_tb;
   localparam int HOOK_BIST_ACROSS_RESET = 22;
   localparam int HOOK_FABRIC_RESET_IN_CORE_RESET = 23;
   localparam int HOOK_CORE_RESET_SWEEP = 24;
+  localparam int HOOK_HELD_REENABLED = 25;
+  localparam int HOOK_HELD_REENABLED_BIST = 26;
 
   // registers
   localparam logic [15:0] ADDRESS_ID = 16'h0000;
@@ -1298,6 +1300,85 @@ module peq_tb;
     check(done, $sformatf("held burst not returned %0d cycles after ENABLE 1", HELD_LIMIT));
   endtask
 
+  // ENABLE falls during the burst whose last beat fills the second buffer, so the first
+  // beat taken on the next edge waits in the grace. ENABLE then returns to 1 while both
+  // buffers are still full, which starts that burst: from then on it is in progress and
+  // shows in STATUS bit 0.
+  task automatic fill_with_reenabled_first(input int held, input int lead, input logic [31:0] disabled_config);
+    logic [31:0] status;
+    longint filled_cycle;
+    int started;
+    bit resp;
+    started = bursts_started;
+    rs_hold = 1'b1;
+    wait (bursts_started == started + held - 1 && burst_beats >= lead);
+    register_write(ADDRESS_CONFIG, disabled_config, resp);
+    check(!resp, "CONFIG write got ERROR");
+    check(in_burst && bursts_started == started + held - 1, $sformatf("ENABLE 0 not written inside burst %0d", held - 1));
+    wait (!in_burst);
+    filled_cycle = last_accept_cycle;
+    repeat (4) @(negedge clk);
+    check(bursts_started == started + held && last_accept_cycle == filled_cycle + 1,
+          $sformatf("first beat of burst %0d not taken on the edge after the last beat of burst %0d", held, held - 1));
+    read_status(status);
+    check(status[2:1] == 2'b11, $sformatf("STATUS %h with the first beat of burst %0d taken, not both buffers full", status, held));
+    $display("  first beat of burst %0d taken with ENABLE 0 as both buffers filled, STATUS %h", held, status);
+
+    register_write(ADDRESS_CONFIG, disabled_config | 32'h0001_0000, resp);
+    check(!resp, "CONFIG write got ERROR");
+    repeat (100) @(negedge clk);
+    read_status(status);
+    check(status[2:1] == 2'b11 && in_burst && burst_beats == 1,
+          $sformatf("STATUS %h, %0d beats of burst %0d taken, not both buffers full with its first beat held", status, burst_beats, held));
+    check(status[0], $sformatf("STATUS %h with ENABLE 1 does not show the burst whose first beat is held", status));
+    $display("  ENABLE 1 with both buffers full, STATUS %h", status);
+  endtask
+
+  // The held burst has started, so a later ENABLE 0 no longer holds it
+  task automatic hook_held_reenabled(input int held, input int lead, input logic [31:0] disabled_config);
+    logic [31:0] status;
+    bit resp;
+    bit done;
+    fill_with_reenabled_first(held, lead, disabled_config);
+    register_write(ADDRESS_CONFIG, disabled_config, resp);
+    check(!resp, "CONFIG write got ERROR");
+    read_status(status);
+    check(status[0], $sformatf("STATUS %h after ENABLE 0 does not show the burst whose first beat is held", status));
+    rs_hold = 1'b0;
+    done = 1'b0;
+    for (int wait_cycle = 0; wait_cycle < 5 * HELD_LIMIT && !done; wait_cycle++) begin
+      @(negedge clk);
+      done = queue_count == 0;
+    end
+    check(done, $sformatf("burst started with ENABLE 1 not returned %0d cycles after ENABLE 0, %0d results still expected, %0d of its beats taken",
+          5 * HELD_LIMIT, queue_count, burst_beats));
+    if (done) $display("  burst started with ENABLE 1 returned at cycle %0d with ENABLE 0", cycle);
+    register_write(ADDRESS_CONFIG, disabled_config | 32'h0001_0000, resp);
+    check(!resp, "CONFIG write got ERROR");
+  endtask
+
+  // The held burst has started, so the BIST drain waits for it and it is trained with
+  // the stored pre-equalizer before the run clears the valid bits
+  task automatic hook_held_reenabled_bist(input int held, input int lead, input logic [31:0] disabled_config);
+    bit done;
+    fill_with_reenabled_first(held, lead, disabled_config);
+    mbist_en = 1'b1;
+    repeat (20) @(negedge clk);
+    rs_hold = 1'b0;
+    done = 1'b0;
+    for (int wait_cycle = 0; wait_cycle < 10 * HELD_LIMIT && !done; wait_cycle++) begin
+      @(negedge clk);
+      done = mbist_done === 1'b1;
+    end
+    check(done, $sformatf("mbist_done not high %0d cycles after mbist_en", 10 * HELD_LIMIT));
+    check(queue_count == 0, $sformatf("mbist_done with %0d results still expected, %0d beats of the held burst taken",
+          queue_count, burst_beats));
+    $display("  mbist_done at cycle %0d, %0d results still expected", cycle, queue_count);
+    repeat (10) @(negedge clk);
+    mbist_en = 1'b0;
+    repeat (6) @(negedge clk);
+  endtask
+
   // mbist_en stays high across a core reset, so the release is a new BIST request. dm_ready
   // is high in the third cycle after the release alone, and the first beat taken then
   // waits until the run has ended and mbist_en has fallen.
@@ -1748,6 +1829,9 @@ module peq_tb;
       HOOK_FABRIC_RESET_IN_CORE_RESET: hook_fabric_reset_in_core_reset(hook_argument[number][0]);
       HOOK_CORE_RESET_SWEEP: hook_core_reset_sweep(hook_argument[number][0], hook_argument[number][1], int'(hook_argument[number][2]),
                                                    int'(hook_argument[number][3]));
+      HOOK_HELD_REENABLED: hook_held_reenabled(int'(hook_argument[number][0]), int'(hook_argument[number][1]), hook_argument[number][2]);
+      HOOK_HELD_REENABLED_BIST: hook_held_reenabled_bist(int'(hook_argument[number][0]), int'(hook_argument[number][1]),
+                                                         hook_argument[number][2]);
       default: fail($sformatf("unknown hook %0d", number));
     endcase
   endtask
@@ -1770,6 +1854,8 @@ module peq_tb;
       HOOK_HELD_BIST: fork begin run_hook(HOOK_HELD_BIST); hooks_active--; end join_none
       HOOK_HELD_DISABLED: fork begin run_hook(HOOK_HELD_DISABLED); hooks_active--; end join_none
       HOOK_BIST_ACROSS_RESET: fork begin run_hook(HOOK_BIST_ACROSS_RESET); hooks_active--; end join_none
+      HOOK_HELD_REENABLED: fork begin run_hook(HOOK_HELD_REENABLED); hooks_active--; end join_none
+      HOOK_HELD_REENABLED_BIST: fork begin run_hook(HOOK_HELD_REENABLED_BIST); hooks_active--; end join_none
       default: begin
         fail($sformatf("hook %0d cannot run alongside the plan", number));
         hooks_active--;

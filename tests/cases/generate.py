@@ -68,6 +68,8 @@ HOOK_HELD_DISABLED = 21
 HOOK_BIST_ACROSS_RESET = 22
 HOOK_FABRIC_RESET_IN_CORE_RESET = 23
 HOOK_CORE_RESET_SWEEP = 24
+HOOK_HELD_REENABLED = 25
+HOOK_HELD_REENABLED_BIST = 26
 
 CONFIG_DEFAULT = 0x00010406
 
@@ -302,6 +304,16 @@ class Plan:
             for word in self.words:
                 handle.write("%016x\n" % word)
         print("  %s: %d words, %d results -> %s" % (self.name, len(self.words), self.results, os.path.relpath(path)))
+
+
+def reenabled_bursts(plan, source, sid):
+    """four 3-beat bursts, a 300-beat one and a 4-beat one for modem sid"""
+    beats = []
+    for index in range(6):
+        length = 3 if index < 4 else (300 if index == 4 else 4)
+        received, reference = source.burst(length, CHANNELS[index])
+        beats += plan.frame(received, reference, index, 240 + index if index < 5 else sid)
+    return beats
 
 
 def plan_cases():
@@ -773,6 +785,26 @@ def plan_bist():
         plan.wait()
         plan.read(ADDRESS_STATUS)
         plan.read(ADDRESS_VALID + 4 * 7)
+
+    # ENABLE 0 after the 100th beat of the fifth burst holds the sixth's first beat in the
+    # grace, and ENABLE 1 with both buffers full starts that burst. The BIST request that
+    # follows must wait for it, so it is trained with modem 238's stored taps.
+    plan.label("first beat held with ENABLE 0 and started by ENABLE 1, then BIST")
+    plan.preeq(238, source.preeq())
+    plan.read(ADDRESS_VALID + 4 * 7)
+    plan.hook(HOOK_HELD_REENABLED_BIST, [6, 100, config_value(6, 4, 0)], fork=True)
+    beats = reenabled_bursts(plan, source, 238)
+    results = [plan.engine.beat(*beat) for beat in beats]
+    results = [result for result in results if result is not None]
+    assert results[-1].sid == 238 and not results[-1].status & STATUS_UNIT_PREEQ
+    plan.engine.bist()
+    for result in results:
+        plan.expect(result)
+    plan.record(beats)
+    plan.join()
+    plan.wait()
+    plan.read(ADDRESS_STATUS)
+    plan.read(ADDRESS_VALID + 4 * 7)
     plan.read(ADDRESS_COUNT)
     plan.save()
 
@@ -866,6 +898,16 @@ def plan_framing():
         plan.record(beats)
         plan.join()
         plan.wait()
+    plan.read(ADDRESS_CONFIG)
+    plan.read(ADDRESS_COUNT)
+
+    # As above, with a 300-beat fifth burst, and ENABLE returns to 1 while both buffers
+    # are full. That starts the sixth burst, so ENABLE 0 later must not hold it again.
+    plan.label("first beat held with ENABLE 0 and started by ENABLE 1, then ENABLE 0")
+    plan.hook(HOOK_HELD_REENABLED, [6, 100, config_value(6, 4, 0)], fork=True)
+    plan.send(reenabled_bursts(plan, source, 238))
+    plan.join()
+    plan.wait()
     plan.read(ADDRESS_CONFIG)
     plan.read(ADDRESS_COUNT)
     plan.save()
