@@ -14,7 +14,7 @@ export SIMULATOR
 
 NETSIM = python3 scripts/netsim.py --timeout $(NETSIM_TIMEOUT)
 
-.PHONY: check-reset-x check-bist-netlist check-shift
+.PHONY: check-reset-x check-bist-netlist check-shift check-lanes
 
 check-reset-x:
 	$(NETSIM) reset-x --rtl --work $(NETSIM_BUILD)/reset_x_rtl
@@ -25,6 +25,11 @@ check-bist-netlist:
 
 check-shift:
 	$(NETSIM) shift --netlist $(NETSIM_FINAL) --chains $(NETSIM_CHAINS) --work $(NETSIM_BUILD)/shift
+
+# Testbench on the RTL at twelve lanes, beside the six that sign-off runs
+check-lanes:
+	$(NETSIM) bench --rtl --lanes 12 --work $(NETSIM_BUILD)/lanes12_framing +test=framing +period_ns=8
+	$(NETSIM) bench --rtl --lanes 12 --work $(NETSIM_BUILD)/lanes12_bist +test=bist +period_ns=8
 
 # Unit testbench of the sequencer, store and AHB unit
 UNIT_FOUR_STATE = poppy sim
