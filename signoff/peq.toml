@@ -182,10 +182,10 @@ says = "FAIL, not listed in signoff/pending: 3 violations"
 needs = ["$build/eco_report.txt", "$build/global_route_congestion.rpt", "$build/eco_drc_count.txt"]
 
 [[fault]]
-name = "overflow_over_listed"
+name = "overflow_unlisted"
 build = "python3 tests/cases/faults/congestion_edges.py $build/global_route_congestion.rpt 3"
 command = "python3 scripts/flow_gate.py --pending signoff/pending --slack $build/eco_report.txt --congestion $build/global_route_congestion.rpt --router $build/eco_drc_count.txt"
-says = "FAIL, more than the 2 listed as flow_overflow in signoff/pending: 3 gcell edges over capacity"
+says = "FAIL, not listed in signoff/pending: 3 gcell edges over capacity"
 needs = ["$build/eco_report.txt", "$build/global_route_congestion.rpt", "$build/eco_drc_count.txt"]
 
 [[fault]]
