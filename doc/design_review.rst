@@ -200,3 +200,20 @@ D4   high      The routed repair set the reset tree bound  The bound is set afte
                whose own 8.0 ns bound replaced it, so no
                repair worked to 7.2 ns (C13)
 ===  ========  ==========================================  ==========================================  ==========================================
+
+Findings on release 1.1
+-----------------------
+
+The finding below came from a test on release 1.1 after it was built.
+
+===  ========  ==========================================  ==========================================  ==========================================
+ID   Severity  Failing case                                Fix                                         Covered by
+===  ========  ==========================================  ==========================================  ==========================================
+D5   high      A first beat taken in the grace after       The skid entry also becomes allowed in any  Bench runs ``test=framing`` and
+               ENABLE 0, with both capture buffers full,   cycle in which bursts are accepted while    ``test=bist`` (hooks 25 and 26), and the
+               stayed held after ENABLE returned to 1, so  it waits, so its burst starts once a        same plans at 12 lanes
+               a later ENABLE 0 stranded its burst and a   buffer is free and counts as busy           (``make -f tools/sim.mk check-lanes``)
+               BIST request let the run clear the valid
+               bit before it was trained (the case D1
+               left)
+===  ========  ==========================================  ==========================================  ==========================================
