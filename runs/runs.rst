@@ -157,6 +157,7 @@ t17    routed repair        +0.234 (C)   0         +0.075 C  2 edges     0      
 rel3   sign-off             +0.234 (C)   0         +0.075 C  2 edges     0                 4.771        ``25_release.rst``
 t18    routed repair        +0.233 (C)   0         +0.075 C  2 edges     0                 4.771        ``25_release.rst``
 rel5   sign-off             +0.233 (C)   0         +0.075 C  2 edges     0                 4.771        ``25_release.rst``
+rel6   sign-off             +0.052 (C)   0         +0.056 C  0           0                 4.751        ``26_release.rst``
 =====  ===================  ===========  ========  ========  ==========  ================  ===========  ===========================
 
 Synthesis slack (run LC) is by ideal clocks and fan-out wire estimates before
@@ -196,3 +197,5 @@ and t17 its netlist with the tree built of the strongest cells alone (``3b586be`
 at ``3b586be`` with t17's layout, t18 its routed database through the routed
 repair with the antenna repair, and rel5, the release 1.1 build from a clean
 checkout at ``7a7450f``, gives t18's layout.
+rel6, the release 1.2 build at ``e904646`` with the layout of ``ca130cf``'s
+RTL, holds the capture mend of the held first beat started by ENABLE 1.
