@@ -138,3 +138,12 @@ reset path.
 
 The layout picture ``final.png`` and the report excerpt ``peq_layout.txt`` are
 of this run.
+
+``signoff run signoff/peq.toml --release`` ran on rel6's build from 08:31 to
+09:27, with the clone's ``runs/signoff.csv`` as rel6 wrote it. It passed, with
+every figure of the record within its bounds. The kit's extra DRC rules were
+not run, which sign-off leaves out for a release of over 10,000 cells::
+
+   PASS  faults       13 of 13 items passed, 293 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS peq: 31 passed; not applicable: frozen, rebuilt, levels
