@@ -6,7 +6,7 @@ tell you what the hand-off contains and what the top level must provide around
 the block: placement, supply, clocks, port timing, test and fill. The
 behaviour at the ports is given in ``doc/interface.rst`` and the design itself
 in ``doc/plan.rst``. Every figure that depends on the layout is collected in
-the last section, *Figures of run rel5*, with the report that gave it, so that
+the last section, *Figures of run rel6*, with the report that gave it, so that
 the notes can follow a new layout by updating that section alone.
 
 Hand-off views
@@ -98,10 +98,10 @@ and on any of the following:
 The routed DEF names TopMetal2 once, in the non-default rule of the clock
 trees, which draws nothing, and the check reports that mention apart. The
 abstract names TopVia2 only in the cumulative antenna ratio
-(``ANTENNAMAXCUTCAR``) of some west-edge inputs, which is a figure and not a
-shape. The check was seen to fail on a copy of ``peq.lef`` with ``dm_valid``
-moved to the north edge, on one with ``ahb_sel`` removed, and on one with a
-line it does not know (``runs/21_handoff_checks.rst``).
+(``ANTENNAMAXCUTCAR``) of some inputs on the west and south edges, which is a
+figure and not a shape. The check was seen to fail on a copy of ``peq.lef``
+with ``dm_valid`` moved to the north edge, on one with ``ahb_sel`` removed,
+and on one with a line it does not know (``runs/21_handoff_checks.rst``).
 
 The layout carries filler cells but no metal or Activ fill. You must add fill
 over the block at the top level and check density there, because the block's
@@ -125,7 +125,7 @@ VSS   332.16, 972.16, 1,612.16, 2,252.16, 2,892.16     north and south
 The block's static IR drop is measured from these taps, with each tap held at
 the supply. The drop of the chip's grid up to the taps comes on top, so the
 top level must budget it against the 2% limit. The block's own drop at each
-workload is given in *Figures of run rel5*. Shift gives the larger drop.
+workload is given in *Figures of run rel6*. Shift gives the larger drop.
 
 Clocks and resets
 -----------------
@@ -134,7 +134,7 @@ Clocks and resets
 the block, and ``clk`` is split into three group trees that are balanced to
 each other. The demodulators and the result receiver must balance their own
 clocks to the block's insertion delay, which is the mean arrival at the
-block's registers (*Figures of run rel5*). The port budgets of the constraints
+block's registers (*Figures of run rel6*). The port budgets of the constraints
 count from that arrival, so the budgets below are what the block leaves to the
 logic outside it within one period.
 
@@ -177,7 +177,7 @@ Note the following where the files differ from the project's constraints:
   ``-reference_pin`` names. It is the register nearest the mean arrival of
   the clock's registers at both corners, so one file serves both corners.
   Sign-off, which times one corner at a time, picks it for each corner. In
-  rel5 the register of the hand-off is clocked at most 0.012 ns away from
+  rel6 the register of the hand-off is clocked at most 0.012 ns away from
   sign-off's in any mode and corner (sign-off's timing reports), so the choice
   moves the slack of a port path by no more than that.
 * ``set_driving_cell`` names the cell without its library, because the
@@ -204,13 +204,13 @@ any message while the SDC is read, on a constraint that the timer does not
 hold as the file writes it (it writes the constraints back and compares them
 one by one), and on a negative setup or hold slack. It was seen to fail on a
 functional SDC without ``hclk`` and on one with the period of ``clk`` cut to
-6 ns. The slacks it reads are given in *Figures of run rel5*, beside
-sign-off's. In rel5 its setup slacks are 0.016 to 0.068 ns smaller than
+6 ns. The slacks it reads are given in *Figures of run rel6*, beside
+sign-off's. In rel6 its setup slacks are 0.012 to 0.080 ns smaller than
 sign-off's, except in the functional and BIST modes at the fast corner, where
-they are 0.012 ns larger, and its hold slacks are 0.005 to 0.008 ns larger.
-Sign-off times with its own extraction and the hand-off with the flow's, and
-the choice of reference registers accounts for at most 0.012 ns of the
-difference.
+they are 0.001 ns larger. Its hold slacks are 0.008 ns larger at the slow
+corner and 0.002 ns smaller at the fast corner. Sign-off times with its own
+extraction and the hand-off with the flow's, and the choice of reference
+registers accounts for at most 0.012 ns of the difference.
 
 Timing views
 ------------
@@ -233,29 +233,29 @@ these are not compared. The check fails on a difference over 0.030 ns. It was
 seen to fail with the fast view given as the slow one.
 
 The views are written by the router's timer, whose clock tree delays come out
-shorter than OpenSTA's. The views therefore state input hold up to 0.021 ns
-smaller (``rs_ready``), and latest clock to output up to 0.020 ns shorter
-(``rs_data[19]``), than OpenSTA reads on the routed block at the slow corner
-(``make check-views`` of rel5). Keep that much margin for hold at ``peq``'s
+shorter than OpenSTA's. The views therefore state input hold up to 0.016 ns
+smaller (``dm_sid[1]``), and latest clock to output up to 0.012 ns shorter
+(``rs_data[5]``), than OpenSTA reads on the routed block at the slow corner
+(``make check-views`` of rel6). Keep that much margin for hold at ``peq``'s
 inputs and for setup at its outputs, or time the top flat with ``final.v`` and
-the SPEF. The table gives a few ports of rel5.
+the SPEF. The table gives a few ports of rel6.
 
 =======  ================  ===============  ==========  ============
 Corner   Port              Figure           View (ns)   Routed (ns)
 =======  ================  ===============  ==========  ============
-slow     ``dm_data[0]``    setup            -0.5767     -0.5752
-slow     ``dm_data[0]``    hold             1.0940      1.0979
-slow     ``rs_ready``      hold             1.2594      1.2805
-slow     ``ahb_addr[0]``   setup            2.8131      2.8108
-slow     ``hresetn``       hold             0.2737      0.2896
-slow     ``dm_ready``      clock to output  3.3585      3.3601
-slow     ``rs_data[0]``    clock to output  3.5073      3.5269
-slow     ``ahb_rdata[0]``  clock to output  1.5895      1.6033
-fast     ``dm_data[0]``    setup            -0.3517     -0.3499
-fast     ``dm_data[0]``    hold             0.5962      0.5976
-fast     ``rs_ready``      hold             0.6613      0.6671
-fast     ``dm_ready``      clock to output  1.5060      1.5064
-fast     ``ahb_rdata[0]``  clock to output  0.6832      0.6892
+slow     ``dm_data[0]``    setup            -0.0123     -0.0123
+slow     ``dm_data[0]``    hold             0.5869      0.5958
+slow     ``rs_ready``      hold             0.7890      0.8023
+slow     ``ahb_addr[0]``   setup            1.6229      1.6204
+slow     ``hresetn``       hold             0.3006      0.3095
+slow     ``dm_ready``      clock to output  3.1358      3.1423
+slow     ``rs_data[0]``    clock to output  2.9357      2.9459
+slow     ``ahb_rdata[0]``  clock to output  1.8014      1.8073
+fast     ``dm_data[0]``    setup            -0.1541     -0.1529
+fast     ``dm_data[0]``    hold             0.4554      0.4598
+fast     ``rs_ready``      hold             0.5094      0.5127
+fast     ``dm_ready``      clock to output  1.4585      1.4621
+fast     ``ahb_rdata[0]``  clock to output  0.7424      0.7458
 =======  ================  ===============  ==========  ============
 
 Clock to output is the latest arrival. Setup and hold are counted from the
@@ -276,7 +276,7 @@ ahead of its registers, so no macro output is an X source in capture.
 ``scan_out`` is low while ``test_mode`` is low.
 
 The 24 chains run from ``scan_in[i]`` to ``scan_out[i]``. A load takes as
-many shift cycles as the longest chain has flops (*Figures of run rel5*). A
+many shift cycles as the longest chain has flops (*Figures of run rel6*). A
 shorter chain takes the surplus bits first, and they fall out at
 ``scan_out``. Drive the pins as the
 shift and capture constraints state:
@@ -310,7 +310,7 @@ The chains form three shift groups of eight (chains 0 to 7, 8 to 15 and 16 to
 two steps later, which spreads the shift current of the three groups apart in
 time. The edges of successive groups must stay at least 5 ns apart at the
 flops at both corners, and ``make checks`` holds them to it. The measured
-spacing and arrivals are in *Figures of run rel5*.
+spacing and arrivals are in *Figures of run rel6*.
 
 You need not follow the stagger. Group 2's edge reaches its flops well before
 ``scan_in`` changes at 40 ns, and every chain's last flop has changed well
@@ -325,8 +325,8 @@ starts with the registers on the fabric clock's tree (the fabric side of the
 AHB unit and the fabric reset synchronizer), which belong to group 2 because
 the fabric root carries group 2's test clock, and it goes on through group
 2's core tree. Both trees carry the same test clock in shift, but the fabric
-stretch is clocked about 0.9 ns ahead of the rest of group 2 at the slow
-corner (see the shift group arrivals in *Figures of run rel5*). The last flop
+stretch is clocked about 0.5 ns ahead of the rest of group 2 at the slow
+corner (see the shift group arrivals in *Figures of run rel6*). The last flop
 of the fabric stretch would change its output before the first flop of the
 core stretch is clocked, and that flop would take the new bit in the same
 edge. The lockup latch ``scan_lockup_16``
@@ -382,29 +382,29 @@ Key           Value
 ============  ==================================================================
 
 The names are those of ``final.v`` without the escape of Verilog, so
-``u_gain.h_ring[23][28]$_DFFE_PP0P_`` stands for
-``\u_gain.h_ring[23][28]$_DFFE_PP0P_``.
+``u_gain.h_ring[22][4]$_DFFE_PP0P_`` stands for
+``\u_gain.h_ring[22][4]$_DFFE_PP0P_``.
 ``scan_chains.txt`` lists each chain's first and last flop and the flop that
 its lockup latch follows, and ``make -f tools/sim.mk check-shift`` shifts
 through every chain of the routed netlist.
 
-As an example, chain 0 of rel5 is in group 0 and holds 750 flops, and the load
+As an example, chain 0 of rel6 is in group 0 and holds 750 flops, and the load
 is 751 shift edges long, so the chain takes one surplus bit. Its first flop
-``u_gain.mac_qi[23]$_DFF_P_`` takes ``scan_in[0]``, and its last flop
-``u_gain.h_ring[23][28]$_DFFE_PP0P_`` drives ``scan_out[0]`` through the
-``test_mode`` gate (``scan_chains.txt`` of rel5). Flops are counted from
+``u_gain.u_rsqrt.product2[15]$_DFF_P_`` takes ``scan_in[0]``, and its last flop
+``u_gain.h_ring[22][4]$_DFFE_PP0P_`` drives ``scan_out[0]`` through the
+``test_mode`` gate (``scan_chains.txt`` of rel6). Flops are counted from
 ``scan_in``, so flop 750 is the last one. A bit applied 40 ns after an edge is
 taken at the next edge.
 
-================  ===============================================  ======================================
+================  ===============================================  =======================================
 Period after      Applied at ``scan_in[0]``                        Strobed at ``scan_out[0]``
-================  ===============================================  ======================================
-Capture edge      Surplus bit                                      Flop 750, ``u_gain.h_ring[23][28]``
-Shift edge 1      Bit for flop 750, ``u_gain.h_ring[23][28]``      Flop 749
+================  ===============================================  =======================================
+Capture edge      Surplus bit                                      Flop 750, ``u_gain.h_ring[22][4]``
+Shift edge 1      Bit for flop 750, ``u_gain.h_ring[22][4]``       Flop 749
 Shift edge k      Bit for flop 751 - k                             Flop 750 - k
-Shift edge 749    Bit for flop 2                                   Flop 1, ``u_gain.mac_qi[23]``
-Shift edge 750    Bit for flop 1, ``u_gain.mac_qi[23]``            Surplus bit
-================  ===============================================  ======================================
+Shift edge 749    Bit for flop 2                                   Flop 1, ``u_gain.u_rsqrt.product2[15]``
+Shift edge 750    Bit for flop 1, ``u_gain.u_rsqrt.product2[15]``  Surplus bit
+================  ===============================================  =======================================
 
 Shift edge 751 completes the load, and the next rising edge, with ``scan_en``
 low, is the capture.
@@ -412,23 +412,23 @@ low, is the capture.
 What is not closed
 ------------------
 
-Sign-off of rel5 ends in SIGNOFF PASS, and every project check of the run
+Sign-off of rel6 ends in SIGNOFF PASS, and every project check of the run
 passed, the hand-off checks and the netlist simulations among them. What stays
 open for the chip is the engine's rate at six lanes. A 128-symbol burst trains
 in 27,187 cycles, which is 217.5 us at 125 MHz. This and the cycles a symbol
 are bench figures, given in the README's targets table, and they meet the
 locked goals as restated for six lanes, which sign-off holds them to. Plan the
 demodulators' ranging schedule for that rate. The timing views are optimistic
-against OpenSTA by up to 0.021 ns of input hold and 0.020 ns of clock to
+against OpenSTA by up to 0.016 ns of input hold and 0.012 ns of clock to
 output (*Timing views*). At 1.25 times the shift power the block's own IR drop
-leaves only 0.012 points of the 2% limit for the chip's grid (*Figures of run
-rel5*). The README lists the known weaknesses of the verification.
+leaves 0.250 points of the 2% limit for the chip's grid (*Figures of run
+rel6*). The README lists the known weaknesses of the verification.
 
-Figures of run rel5
+Figures of run rel6
 -------------------
 
-These figures come from run rel5, one ``make signoff`` at commit ``7a7450f``,
-and from its sign-off (``runs/25_release.rst``). The project's checks and the
+These figures come from run rel6, one ``make signoff`` at commit ``e904646``,
+and from its sign-off (``runs/26_release.rst``). The project's checks and the
 hand-off checks ran in the same run, on the same layout, after sign-off.
 
 Clock arrival at the block's registers, in functional mode:
@@ -437,22 +437,22 @@ Clock arrival at the block's registers, in functional mode:
 Clock      Mean, slow      Mean, fast      Largest,      Skew, slow    Source
                                            slow
 =========  ==============  ==============  ============  ============  ===============================
-clk        2.139 ns        1.014 ns        2.448 ns      0.310 ns      mean: sign-off; others:
+clk        1.728 ns        0.858 ns        2.101 ns      0.347 ns      mean: sign-off; others:
                                                                        ``make checks``
-hclk       1.007 ns        0.432 ns        1.107 ns      0.035 ns      as above
+hclk       1.024 ns        0.433 ns        1.124 ns      0.052 ns      as above
 =========  ==============  ==============  ============  ============  ===============================
 
 Scan chains and shift groups (``make check``, ``scan_chains.txt``):
 
 ==========================================  ==========================================
-Figure                                      rel5
+Figure                                      rel6
 ==========================================  ==========================================
 Chain lengths                               750 and 751 flops (chains 1, 3, 5, 7, 9,
                                             11, 13, 15, 18, 21 and 23 hold 751)
 Load length                                 751 shift cycles
 Flops a group                               6,004, 6,004 and 6,003
 Lockup latch                                ``scan_lockup_16``, after flop 119 of
-                                            chain 16 (``u_ahb.pend_offset[12]``),
+                                            chain 16 (``u_ahb.ahb_rdata[27]``),
                                             which ends the fabric stretch
 ==========================================  ==========================================
 
@@ -466,13 +466,13 @@ removed, from ``make checks`` (``build/peq/checks/clocks.log``).
 =====================================  ==============  ==============
 Figure                                 Slow            Fast
 =====================================  ==============  ==============
-Group 0 mean arrival                   2.28 ns         1.07 ns
-Group 1 mean arrival                   17.76 ns        7.53 ns
-Group 2 mean arrival                   32.54 ns        13.83 ns
-Group 2 fabric stretch mean arrival    31.68 ns        13.42 ns
-Group 0 to group 1                     14.160 ns       5.802 ns
-Group 1 to group 2                     12.820 ns       5.375 ns
-Group 2 to next 0                      17.578 ns       36.281 ns
+Group 0 mean arrival                   2.00 ns         1.03 ns
+Group 1 mean arrival                   17.06 ns        7.35 ns
+Group 2 mean arrival                   31.61 ns        13.57 ns
+Group 2 fabric stretch mean arrival    31.14 ns        13.28 ns
+Group 0 to group 1                     13.670 ns       5.615 ns
+Group 1 to group 2                     12.943 ns       5.395 ns
+Group 2 to next 0                      18.174 ns       36.374 ns
 =====================================  ==============  ==============
 
 Static IR drop from the taps:
@@ -480,38 +480,37 @@ Static IR drop from the taps:
 ==========================================  ==============  ==============  =========================
 Workload                                    VDD             VSS             Source
 ==========================================  ==============  ==============  =========================
-Functional, all lanes training at full      1.17%           1.09%           sign-off of rel5
-rate (197.2 mW)
-Shift, 20 MHz, half the flops toggling      1.590%          1.577%          ``make checks``, rel5
-Shift at 1.25 times its power               1.988%          1.971%          ``make checks``, rel5
+Functional, all lanes training at full      1.21%           1.14%           sign-off of rel6
+rate (194.7 mW)
+Shift, 20 MHz, half the flops toggling      1.400%          1.206%          ``make checks``, rel6
+Shift at 1.25 times its power               1.750%          1.508%          ``make checks``, rel6
 ==========================================  ==============  ==============  =========================
 
-At 1.25 times the shift power the block leaves only 0.012 points of the 2%
-limit for the chip's grid up to the taps.
+At 1.25 times the shift power the block leaves 0.250 points of the 2% limit
+for the chip's grid up to the taps.
 
 Worst slack of each mode. The stand-alone figures are those of
-``make check-handoff`` on the hand-off of rel5. Sign-off's are those of its
+``make check-handoff`` on the hand-off of rel6. Sign-off's are those of its
 timing reports for each mode and corner, whose least values are
-``setup_slack_ns`` and ``hold_slack_ns`` of ``runs/signoff.csv`` as rel5
+``setup_slack_ns`` and ``hold_slack_ns`` of ``runs/signoff.csv`` as rel6
 wrote it.
 
 =========  ======  ==============  ==============  ==============  ==============
 Mode       Corner  Setup, alone    Setup,          Hold, alone     Hold,
                                    sign-off                        sign-off
 =========  ======  ==============  ==============  ==============  ==============
-func       slow    +0.234 ns       +0.302 ns       +0.297 ns       +0.292 ns
-func       fast    +1.745 ns       +1.733 ns       +0.075 ns       +0.068 ns
-shift      slow    +1.615 ns       +1.649 ns       +0.297 ns       +0.292 ns
-shift      fast    +5.644 ns       +5.660 ns       +0.075 ns       +0.068 ns
-capture    slow    +0.840 ns       +0.892 ns       +0.297 ns       +0.292 ns
-capture    fast    +5.370 ns       +5.388 ns       +0.075 ns       +0.068 ns
-bist       slow    +0.234 ns       +0.302 ns       +0.297 ns       +0.292 ns
-bist       fast    +1.745 ns       +1.733 ns       +0.075 ns       +0.068 ns
+func       slow    +0.032 ns       +0.044 ns       +0.286 ns       +0.278 ns
+func       fast    +1.721 ns       +1.720 ns       +0.056 ns       +0.058 ns
+shift      slow    +1.193 ns       +1.250 ns       +0.286 ns       +0.278 ns
+shift      fast    +5.405 ns       +5.424 ns       +0.056 ns       +0.058 ns
+capture    slow    +0.646 ns       +0.726 ns       +0.286 ns       +0.278 ns
+capture    fast    +5.234 ns       +5.257 ns       +0.056 ns       +0.058 ns
+bist       slow    +0.032 ns       +0.044 ns       +0.286 ns       +0.278 ns
+bist       fast    +1.721 ns       +1.720 ns       +0.056 ns       +0.058 ns
 =========  ======  ==============  ==============  ==============  ==============
 
-The worst functional setup path at the slow corner is not the same in both.
-Sign-off's is the read of a capture buffer
-(``u_capture.gen_buffer[1].u_sram.b_read_data[2]``), and the stand-alone one
-ends at ``u_gain.mac_ii[31]``, which sign-off times at +0.327 ns. The worst
-functional hold path at the fast corner is the same in both, the write data
-of lane 1's SRAM at ``B_DIN[10]``.
+The worst functional setup path at the slow corner is the same in both, from
+the input ``rs_ready`` to ``u_seq.rs_data[14]``, timed with the 3.6 ns budget
+outside the block. The worst functional hold path at the fast corner is also
+the same in both, from ``u_mbist.read_q[0]`` to the BIST read enable of lane
+2's SRAM at ``B_BIST_REN``.
