@@ -136,6 +136,11 @@ The stand-alone timing of the hand-off constraints again reads a little worse
 than sign-off, by 0.012 ns of functional setup and 0.080 ns on the capture
 reset path.
 
+``make ci`` passed at ``cbf2d7f`` from a clean clone with an empty home
+folder in 2,641 s, pinned to CPUs 1 to 7 beside the release run below. Its
+flow gave rel6's slacks to the picosecond (+0.052 ns setup, +0.056 ns hold)
+and no overflow.
+
 The layout picture ``final.png`` and the report excerpt ``peq_layout.txt`` are
 of this run.
 
